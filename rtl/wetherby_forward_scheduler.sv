@@ -156,7 +156,8 @@ module wetherby_forward_scheduler
   logic [PORTS-1:0]                         read_replay_q;
   logic [PORTS-1:0]                         read_last_q;
   logic [PORTS-1:0]                         macro_valid_q;
-  logic [PORTS-1:0][1:0]                    macro_bank_q;
+  logic [PORTS-1:0][1:0]                    macro_bank_low_q;
+  logic [PORTS-1:0][1:0]                    macro_bank_high_q;
   logic [PORTS-1:0][SLOT_BITS-1:0]          macro_slot_q;
   logic [PORTS-1:0][2:0]                    macro_child_q;
   logic [PORTS-1:0]                         macro_replay_q;
@@ -530,7 +531,6 @@ module wetherby_forward_scheduler
     read_child_q      <= child;
     read_replay_q     <= copy_replay;
     read_last_q       <= last;
-    macro_bank_q      <= read_bank_q;
     macro_slot_q      <= read_slot_q;
     macro_child_q     <= read_child_q;
     macro_replay_q    <= read_replay_q;
@@ -541,13 +541,23 @@ module wetherby_forward_scheduler
     crossbar_last_q   <= macro_last_q;
   end
 
+  // Each channel has its own copy of the bank select, which reaches all 320
+  // bits of both of its crossbar registers.
+  always_ff @(posedge clock_low) begin
+    macro_bank_low_q <= read_bank_q;
+  end
+
+  always_ff @(posedge clock_high) begin
+    macro_bank_high_q <= read_bank_q;
+  end
+
   wetherby_read_crossbar #(
     .CHECK_PARITY (1'b0)
   ) u_crossbar_low (
     .clock         (clock_low),
     .scan_enable   (scan_enable_low),
     .select_valid  (macro_valid_q),
-    .select_bank   (macro_bank_q),
+    .select_bank   (macro_bank_low_q),
     .read_data     (read_low),
     .read_check    ({read_check[2], read_check[0]}),
     .crossbar_data (crossbar_low)
@@ -559,7 +569,7 @@ module wetherby_forward_scheduler
     .clock         (clock_high),
     .scan_enable   (scan_enable_high),
     .select_valid  (macro_valid_q),
-    .select_bank   (macro_bank_q),
+    .select_bank   (macro_bank_high_q),
     .read_data     (read_high),
     .read_check    ({read_check[3], read_check[1]}),
     .crossbar_data (crossbar_high)
