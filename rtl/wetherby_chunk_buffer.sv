@@ -70,6 +70,7 @@ module wetherby_chunk_buffer
   logic                                  store;
   logic                                  release_entry;
   logic [DEPTH-1:0]                      entry_load;
+  logic [DEPTH-1:0]                      entry_open;
   logic [DEPTH-1:0][CHANNEL_WIDTH-1:0]   entry_low;
   logic [DEPTH-1:0][CHANNEL_WIDTH-1:0]   entry_high;
   address_t                              beat_address;
@@ -193,6 +194,7 @@ module wetherby_chunk_buffer
     logic [CHANNEL_WIDTH-1:0] high_q;
 
     assign entry_load[e] = store & (write_pointer_q == 2'(e));
+    assign entry_open[e] = beat_valid & (write_pointer_q == 2'(e));
 
     always_ff @(posedge clock) begin
       if (entry_load[e]) begin
@@ -200,16 +202,19 @@ module wetherby_chunk_buffer
       end
     end
 
+    // The data gates open for any beat at the write pointer, so that their
+    // enables stay clear of the bank grant. An entry loaded while the buffer
+    // is empty is never read.
     wetherby_clock_gate u_low_gate (
       .clock       (clock_low),
-      .enable      (entry_load[e]),
+      .enable      (entry_open[e]),
       .test_enable (scan_enable_low),
       .gated_clock (low_clock)
     );
 
     wetherby_clock_gate u_high_gate (
       .clock       (clock_high),
-      .enable      (entry_load[e]),
+      .enable      (entry_open[e]),
       .test_enable (scan_enable_high),
       .gated_clock (high_clock)
     );

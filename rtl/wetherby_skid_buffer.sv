@@ -56,9 +56,12 @@ module wetherby_skid_buffer #(
     logic             entry_clock;
     logic [WIDTH-1:0] entry_q;
 
+    // The gate opens for any input at the write pointer, not only a stored
+    // one, so that its enable stays clear of out_ready. An entry loaded while
+    // the buffer is empty is never read.
     wetherby_clock_gate u_gate (
       .clock       (clock),
-      .enable      (store & (write_pointer_q == POINTER_BITS'(e))),
+      .enable      (in_valid & (write_pointer_q == POINTER_BITS'(e))),
       .test_enable (scan_enable),
       .gated_clock (entry_clock)
     );

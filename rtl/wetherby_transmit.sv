@@ -90,8 +90,6 @@ module wetherby_transmit
     logic                        stage_take;
     logic                        push;
     logic                        output_free;
-    logic                        output_load;
-    logic                        skid_load;
     logic                        queue_valid;
     logic [QUEUE_WIDTH-1:0]      queue_data;
     logic [CHECK_WIDTH-1:0]      crossbar_check;
@@ -238,8 +236,6 @@ module wetherby_transmit
     // A beat pushed while the port stalls waits in the skid register, which
     // the output register drains first.
     assign output_free = !output_valid_q | tx_tready[p];
-    assign output_load = output_free & (skid_valid_q | push);
-    assign skid_load   = push & !output_free;
     assign output_next = skid_valid_q ? skid_beat_q : fresh;
 
     always_ff @(posedge clock) begin
@@ -252,9 +248,13 @@ module wetherby_transmit
       end
     end
 
+    // The skid and output gates open on internal state alone, because
+    // tx_tready arrives too late for a gate enable. The output register
+    // holds its beat through its own enable while the port stalls, and a
+    // skid load with the port ready is never read.
     wetherby_clock_gate u_skid_gate (
       .clock       (clock),
-      .enable      (skid_load),
+      .enable      (push & output_valid_q),
       .test_enable (scan_enable),
       .gated_clock (skid_clock)
     );
@@ -265,7 +265,7 @@ module wetherby_transmit
 
     wetherby_clock_gate u_output_gate (
       .clock       (clock),
-      .enable      (output_load | reset),
+      .enable      (skid_valid_q | push | reset),
       .test_enable (scan_enable),
       .gated_clock (output_clock)
     );
@@ -277,7 +277,7 @@ module wetherby_transmit
         output_beat_q.replay <= 1'b0;
         output_beat_q.last   <= 1'b0;
         output_beat_q.terror <= 1'b0;
-      end else begin
+      end else if (output_free) begin
         output_beat_q.replay <= output_next.replay;
         output_beat_q.last   <= output_next.last;
         output_beat_q.terror <= output_next.terror;
@@ -285,14 +285,16 @@ module wetherby_transmit
     end
 
     always_ff @(posedge output_clock) begin
-      output_beat_q.data            <= output_next.data;
-      output_beat_q.check           <= output_next.check;
-      output_beat_q.slot            <= output_next.slot;
-      output_beat_q.child           <= output_next.child;
-      output_beat_q.generation      <= output_next.generation;
-      output_beat_q.tree            <= output_next.tree;
-      output_beat_q.sequence_number <= output_next.sequence_number;
-      output_beat_q.length          <= output_next.length;
+      if (output_free) begin
+        output_beat_q.data            <= output_next.data;
+        output_beat_q.check           <= output_next.check;
+        output_beat_q.slot            <= output_next.slot;
+        output_beat_q.child           <= output_next.child;
+        output_beat_q.generation      <= output_next.generation;
+        output_beat_q.tree            <= output_next.tree;
+        output_beat_q.sequence_number <= output_next.sequence_number;
+        output_beat_q.length          <= output_next.length;
+      end
     end
 
     // ========================================================================
