@@ -80,6 +80,16 @@ both corners.
      - not run
      - 0
      - not run
+   * - place-6
+     - SLOTS 32, commit "Give each crossbar channel its own bank-select register"
+     - global placement
+     - 85,609
+     - 12,895
+     - -7.5
+     - -7.5
+     - not run
+     - 0
+     - not run
    * - cts-trial
      - as place-3
      - global route (tree without repair)
@@ -102,3 +112,4 @@ The records of the runs that decided something follow.
 .. include:: cts-trial.rst
 .. include:: place-4.rst
 .. include:: place-5.rst
+.. include:: place-6.rst

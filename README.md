@@ -34,7 +34,7 @@ on the committed RTL; flow figures from the runs recorded in
 | First receive beat to first transmit beat | at most 12 cycles | 10 | bench, every run |
 | Throughput at fanouts 1, 3, 4, 8 | min(1, 2/F) | met within one slot of beats per window | bench `test=fanouts`, `test=odd_fanout` |
 | Throughput at fanouts 3 and 4, random lengths | 2/F | 0.6633 and 0.4992 (estimate) | `make model-test`, listed miss |
-| Setup slack at SS, functional, after placement | -50 ps or better | -52 ps (78 endpoints in the scheduler) | place-5 |
+| Setup slack at SS, functional, after placement | -50 ps or better | -7.5 ps (one endpoint) | place-6 |
 | Setup and hold, all modes and corners, routed | 0 | not routed; -705 ps setup and -653 ps hold at global route before repair | cts-trial |
 | Placed standard cells | about 50,000 | 85,733 | place-5 |
 | Utilization at the outline | 56% | 56.7% | place-5 |
