@@ -58,6 +58,51 @@ bench: $(BENCH_BINARY)
 	test $$failed -eq 0
 
 # ------------------------------------------------------------------------------
+# Seed sweep: every run with seeds 1 to 25, four at a time
+# ------------------------------------------------------------------------------
+
+SEED_DIR   := $(BENCH_DIR)/seeds
+SEED_FIRST := 1
+SEED_LAST  := 25
+SEED_JOBS  := 4
+
+# Each job takes a run name such as test=control,seed=7 and leaves its log
+# and a one-word verdict, judged as the bench target judges a run.
+SEED_JOB = plusargs=$$(echo "$$1" | sed "s/^/+/; s/,/ +/g"); log=$(SEED_DIR)/$$1.log; \
+  timeout 120 $(BENCH_BINARY) $$plusargs +period_ns=$(BENCH_PERIOD) > $$log 2>&1; code=$$?; \
+  last=$$(grep -v "^- " $$log | tail -n 1); \
+  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] \
+     && ! grep -q -e "BENCH FAIL" -e "%Error" -e "Assertion failed" $$log; then \
+    echo PASS > $$log.verdict; \
+  else \
+    echo FAIL > $$log.verdict; \
+  fi
+
+bench-seeds: $(BENCH_BINARY)
+	@rm -rf $(SEED_DIR); mkdir -p $(SEED_DIR)
+	@start=$$(date +%s); \
+	runs=$$(jq -r '.bench.plusargs[]' design.json | sed 's/^+//; s/ +/,/g'); \
+	for run in $$runs; do \
+	  for seed in $$(seq $(SEED_FIRST) $(SEED_LAST)); do echo "$$run,seed=$$seed"; done; \
+	done | xargs -P $(SEED_JOBS) -n 1 bash -c '$(SEED_JOB)' job; \
+	failed=0; total=0; \
+	printf '%-20s %-7s %s\n' run passed "failed seeds"; \
+	for run in $$runs; do \
+	  passed=0; missed=""; \
+	  for seed in $$(seq $(SEED_FIRST) $(SEED_LAST)); do \
+	    total=$$(( total + 1 )); \
+	    if [ "$$(cat $(SEED_DIR)/$$run,seed=$$seed.log.verdict 2>/dev/null)" = PASS ]; then \
+	      passed=$$(( passed + 1 )); \
+	    else \
+	      failed=$$(( failed + 1 )); missed="$$missed $$seed"; \
+	    fi; \
+	  done; \
+	  printf '%-20s %2d/%-4d%s\n' "$$run" $$passed $$(( $(SEED_LAST) - $(SEED_FIRST) + 1 )) "$$missed"; \
+	done; \
+	echo "bench-seeds: $$failed of $$total runs failed in $$(( $$(date +%s) - start )) s, logs in $(SEED_DIR)"; \
+	test $$failed -eq 0
+
+# ------------------------------------------------------------------------------
 # Four-state reset simulation
 # ------------------------------------------------------------------------------
 
@@ -80,4 +125,4 @@ bench-four-state-negative: $(FOUR_STATE_IMAGE)
 	vvp -n $(FOUR_STATE_IMAGE) +skip_reset > $(FOUR_STATE_DIR)/no_reset.log 2>&1; cat $(FOUR_STATE_DIR)/no_reset.log
 	grep -q 'BENCH FAIL.*after reset' $(FOUR_STATE_DIR)/no_reset.log
 
-.PHONY: bench bench-four-state bench-four-state-negative
+.PHONY: bench bench-seeds bench-four-state bench-four-state-negative

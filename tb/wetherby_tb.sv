@@ -49,6 +49,7 @@ module wetherby_tb;
   logic   core_clk;
   logic   fabric_clk;
   logic   test_clk;
+  bit     test_clock_stopped = 0;
 
   initial begin
     core_clk   = 1'b0;
@@ -84,7 +85,12 @@ module wetherby_tb;
         #(fabric_phase);
         forever #(fabric_period / 2.0) fabric_clk = ~fabric_clk;
       end
-      forever #(test_period / 2.0) test_clk = ~test_clk;
+      forever begin
+        #(test_period / 2.0);
+        if (!test_clock_stopped || test_clk) begin
+          test_clk = ~test_clk;
+        end
+      end
     join_none
   end
 
@@ -228,6 +234,7 @@ module wetherby_tb;
   int          core_reset_left = 0;
   bit          core_reset_seen = 0;
   longint      core_assert_cycle = 0;
+  longint      test_exit_cycle = 0;
   longint      core_release_cycle = 0;
   bit          scoreboard_active = 0;
 
@@ -494,18 +501,30 @@ module wetherby_tb;
     return 1;
   endfunction
 
-  function automatic int lowest_unheld_slot();
+  // Lowest slot that no live chunk holds. A slot whose chunk may be served
+  // under one of its two masks is no obstacle, and is marked in others as a
+  // slot that the engine may take instead.
+  function automatic int lowest_unheld_slot(output logic [127:0] others);
     bit held [128];
+    bit maybe [128];
+    others = '0;
     foreach (held[s]) begin
-      held[s] = 0;
+      held[s]  = 0;
+      maybe[s] = 0;
     end
     foreach (live[i]) begin
       if (live[i].slot >= 0) begin
-        held[live[i].slot] = 1;
+        if (maybe_served(live[i])) begin
+          maybe[live[i].slot] = 1;
+        end else begin
+          held[live[i].slot] = 1;
+        end
       end
     end
     for (int s = 0; s < slots; s++) begin
-      if (!held[s]) begin
+      if (maybe[s]) begin
+        others[s] = 1'b1;
+      end else if (!held[s]) begin
         return s;
       end
     end
@@ -541,30 +560,44 @@ module wetherby_tb;
     end
   endfunction
 
-  // Normal release: every child of the resolved mask is served
-  function automatic void check_retire(chunk_c c);
-    logic [7:0] mask;
+  // Every child of the mask has its copy and no longer holds the slot
+  function automatic bit served(chunk_c c, logic [7:0] mask);
     if (c.released || !c.accepted || c.received < c.beats || c.copies_active != 0) begin
-      return;
+      return 0;
     end
-    if (!c.mask_resolved()) begin
-      return;
-    end
-    mask = c.mask_final();
     for (int child = 0; child < 8; child++) begin
       if (mask[child]) begin
         if (!(c.first_done[child] || (c.first_optional[child] && !c.first_started[child]))) begin
-          return;
+          return 0;
         end
         if (c.owed[child] != 0) begin
-          return;
+          return 0;
         end
         if (!(c.acked[child] || c.bad_seen)) begin
-          return;
+          return 0;
         end
       end
     end
-    retire(c);
+    return 1;
+  endfunction
+
+  // A chunk allocated while its tree write was in flight may already have
+  // freed its slot under one mask and still hold it under the other
+  function automatic bit maybe_served(chunk_c c);
+    if (c.mask_resolved()) begin
+      return 0;
+    end
+    return served(c, c.mask_old) || served(c, c.mask_new);
+  endfunction
+
+  // Normal release: every child of the resolved mask is served
+  function automatic void check_retire(chunk_c c);
+    if (!c.mask_resolved()) begin
+      return;
+    end
+    if (served(c, c.mask_final())) begin
+      retire(c);
+    end
   endfunction
 
   // Closing check once no more traffic can come for the chunk
@@ -649,8 +682,9 @@ module wetherby_tb;
     slot_last_generation[slot] = generation;
     slot_last_unknown[slot]    = c.unknown_at_accept;
     slot_owner[slot]           = c;
-    if (c.expect_slot >= 0 && slot != c.expect_slot) begin
-      fail($sformatf("%s took slot %0d, but the lowest free slot was %0d", c.name(), slot, c.expect_slot));
+    if ((c.expect_slot >= 0 || c.expect_also != 0) && slot != c.expect_slot && !c.expect_also[slot]) begin
+      fail($sformatf("%s took slot %0d, but the lowest free slot was %0d (others allowed 0x%032h)", c.name(), slot,
+                     c.expect_slot, c.expect_also));
     end
   endfunction
 
@@ -667,7 +701,7 @@ module wetherby_tb;
     c.mask_old       = tree_mask[tree];
     c.mask_new       = tree_pending[tree] ? tree_next[tree] : tree_mask[tree];
     if (quiet_for_allocation()) begin
-      c.expect_slot = lowest_unheld_slot();
+      c.expect_slot = lowest_unheld_slot(c.expect_also);
       c.probe       = live.size() == 0 && ready_permille[0] >= 1000 && ready_permille[1] >= 1000
                       && !port_active[0] && !port_active[1] && !tx_seen[0].tvalid && !tx_seen[1].tvalid
                       && c.mask_old != 0 && c.mask_new != 0;
@@ -1216,9 +1250,24 @@ module wetherby_tb;
       first_beat_stalls++;
     end
 
+    // A latency probe counts only while both ports stay ready
+    if (!tx_tready[0] || !tx_tready[1]) begin
+      foreach (live[i]) begin
+        if (live[i].probe && live[i].first_transmit_cycle < 0) begin
+          live[i].probe = 0;
+        end
+      end
+    end
+
+    // Scan shift loads the port registers too, so they are judged again only
+    // once the reset has held them for the settling time after test mode
+    if (test_mode !== 1'b0) begin
+      test_exit_cycle = cycle;
+    end
+
     // Handshakes of this edge
     if (reset_edge) begin
-      if (cycle - core_assert_cycle >= RESET_SETTLE) begin
+      if (cycle - core_assert_cycle >= RESET_SETTLE && cycle - test_exit_cycle >= RESET_SETTLE) begin
         if (rx_ready_seen) begin
           fail("rx_tready is high during core reset");
         end
@@ -2129,6 +2178,67 @@ module wetherby_tb;
     end
   endtask
 
+  // Two chunks of one beat wait behind two held copies of equal length in
+  // different banks, so that both ports take them in one cycle once the
+  // copies end. A third waits behind them and is acknowledged before its copy
+  // starts, at the given delay after the ports are released, or after its
+  // copy when the delay is negative. Tree 2 has child 2 alone. Span returns
+  // the cycles from the release to the first short copy at a port.
+  task automatic three_removals_case(input int delay, output int span);
+    chunk_c long_chunks [2];
+    chunk_c short_chunks [3];
+    chunk_c last;
+    int     slot;
+    int     left;
+    longint release_cycle;
+    ready_permille[0] = 0;
+    ready_permille[1] = 0;
+    for (int i = 0; i < 2; i++) begin
+      long_chunks[i] = plan_chunk(2, slot_beats - 1, slot_beats - 1, 0);
+      directed.push_back(long_chunks[i]);
+    end
+    for (int i = 0; i < 3; i++) begin
+      short_chunks[i] = plan_chunk(2, 1, 1, i == 2);
+      directed.push_back(short_chunks[i]);
+    end
+    last = short_chunks[2];
+    wait_until_accepted(last);
+    wait_until_revealed(long_chunks[0]);
+    wait_until_revealed(long_chunks[1]);
+
+    // After a drain the short chunks take the three lowest slots left
+    slot = -1;
+    left = 3;
+    for (int s = 0; s < slots && left > 0; s++) begin
+      if (s != long_chunks[0].slot && s != long_chunks[1].slot) begin
+        slot = s;
+        left--;
+      end
+    end
+    if (last.slot >= 0 || predicted_generation(slot) < 0) begin
+      fail($sformatf("three-removal case: the slot of %s was not predictable", last.name()));
+    end else begin
+      reveal(last, slot, predicted_generation(slot));
+    end
+
+    ready_permille[0] = 1000;
+    ready_permille[1] = 1000;
+    release_cycle     = cycle;
+    if (delay >= 0 && last.slot >= 0) begin
+      wait_cycles(delay);
+      raw_beats.push_back({32'd0, last.event_word(EVENT_ACK, 2)});
+      wait_events_sent();
+    end
+    for (int i = 0; i < 2; i++) begin
+      wait_for_chunk_done(long_chunks[i]);
+      wait_for_chunk_done(short_chunks[i]);
+    end
+    span = int'(short_chunks[0].first_transmit_cycle - release_cycle);
+    wait_cycles(20);
+    acknowledge_all(last);
+    wait_events_sent();
+  endtask
+
   // Stale and paired events, late acknowledges and slot reuse
   task automatic test_events();
     logic [7:0] masks [16];
@@ -2140,6 +2250,8 @@ module wetherby_tb;
     longint     applied_before;
     int         replay_delay;
     longint     nack_cycle;
+    int         span;
+    int         unused;
     int         trees [$];
     foreach (masks[t]) begin
       masks[t] = '0;
@@ -2239,7 +2351,7 @@ module wetherby_tb;
     // The third chunk waits for a port, so its slot and generation are
     // predicted; the prediction is checked when its copy appears.
     c = held[2];
-    if (c.slot < 0 && c.expect_slot >= 0 && predicted_generation(c.expect_slot) >= 0) begin
+    if (c.slot < 0 && c.expect_slot >= 0 && c.expect_also == 0 && predicted_generation(c.expect_slot) >= 0) begin
       reveal(c, c.expect_slot, predicted_generation(c.expect_slot));
       send_events(c.event_word(EVENT_NACK, 2), 32'd0);
     end else begin
@@ -2263,6 +2375,16 @@ module wetherby_tb;
     end
     wait_events_sent();
     drain();
+
+    // Two copy starts and an acknowledge that empty the three oldest order
+    // entries together. A first pass without the early acknowledge times the
+    // copies, then the acknowledge is swept across the starts.
+    three_removals_case(-1, span);
+    drain();
+    for (int delay = span - 18; delay <= span; delay++) begin
+      three_removals_case(delay, unused);
+      drain();
+    end
 
     // Acknowledge in the cycle a replay would start, with the slot table full
     // so that the freed slot is taken again at once
@@ -2952,6 +3074,35 @@ module wetherby_tb;
         fail($sformatf("TREE8 reads 0x%08h after a core reset that followed its write", value));
       end
     end
+
+    // Core reset while a second core access waits for the first handshake
+    // to close
+    for (int offset = 0; offset < 24; offset++) begin
+      job = new();
+      job.add(ADDRESS_EV_APPLIED, 0, 32'd0);
+      job.add(ADDRESS_TREE0 + 12'h020, 1, 32'h0000_0033);
+      fork
+        ahb_submit(job);
+        begin
+          wait_cycles(offset);
+          core_reset_request = CORE_RESET_CYCLES;
+        end
+      join
+      if (!job.done(0) || !job.done(1)) begin
+        fail($sformatf("two core accesses with core reset at offset %0d did not complete", offset));
+      end
+      if (job.error(0) && !job.error(1)) begin
+        fail($sformatf("core reset at offset %0d: the second access gave OKAY after the first gave ERROR", offset));
+      end
+      while (!core_rst_n || core_reset_request != 0) begin
+        @(posedge core_clk);
+      end
+      wait_cycles(RESET_SETTLE + 8);
+      read_register(ADDRESS_TREE0 + 12'h020, value);
+      if (value !== 32'd0) begin
+        fail($sformatf("TREE8 reads 0x%08h after a core reset that followed its write", value));
+      end
+    end
     recover_core(masks);
     random_traffic_setup(trees);
     wait_cycles(300);
@@ -3093,6 +3244,58 @@ module wetherby_tb;
     wait_cycles(400);
     drain();
     check_counters("resets");
+
+    // Scan shift and capture inside both resets, then traffic again
+    scan_session();
+    expect_register(ADDRESS_STATUS, 32'd0, "STATUS after scan test");
+    expect_register(ADDRESS_SCRATCH, 32'd0, "SCRATCH after scan test");
+    expect_register(ADDRESS_CONTROL, 32'd0, "CONTROL after scan test");
+    expect_register(ADDRESS_SLOTS_USED, 32'd0, "SLOTS_USED after scan test");
+    check_counters("after scan test", 1);
+    recover_core(masks);
+    random_traffic_setup(trees);
+    wait_cycles(400);
+    drain();
+    check_counters("traffic after scan test");
+  endtask
+
+  // Test mode is entered and left as the tester does it: test_clk stops
+  // while test_mode changes. The core reset outlasts test mode by more than
+  // its minimum, and the control reset by its minimum.
+  task automatic scan_session();
+    generate_enable      = 0;
+    core_reset_request   = 400;
+    fabric_reset_request = 240;
+    while (!(core_reset_seen && !ahb_hresetn && cycle - core_assert_cycle >= RESET_SETTLE)) begin
+      @(posedge core_clk);
+    end
+    @(negedge test_clk);
+    test_clock_stopped = 1;
+    #(2.0 * test_period);
+    test_mode = 1'b1;
+    #(test_period);
+    test_clock_stopped = 0;
+    for (int shift = 0; shift < 48; shift++) begin
+      @(negedge test_clk);
+      scan_en = (shift % 16) < 12;
+      scan_in = 16'($urandom());
+    end
+    @(negedge test_clk);
+    test_clock_stopped = 1;
+    #(2.0 * test_period);
+    test_mode = 1'b0;
+    scan_en   = 1'b0;
+    scan_in   = '0;
+    #(test_period);
+    test_clock_stopped = 0;
+    if (core_rst_n || core_reset_left < CORE_RESET_CYCLES
+        || ahb_hresetn || fabric_reset_left < FABRIC_RESET_CYCLES) begin
+      fail("bench: a reset ended too soon after test mode");
+    end
+    while (!(core_rst_n && ahb_hresetn && core_reset_request == 0 && fabric_reset_request == 0)) begin
+      @(posedge core_clk);
+    end
+    wait_cycles(RESET_SETTLE + 8);
   endtask
 
   // ==========================================================================

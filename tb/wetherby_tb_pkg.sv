@@ -268,6 +268,7 @@ package wetherby_tb_pkg;
     logic [7:0]   mask_new;
     int           unknown_at_accept;
     int           expect_slot;
+    logic [127:0] expect_also;
     bit           probe;
 
     // Transmit and events
@@ -323,6 +324,7 @@ package wetherby_tb_pkg;
       mask_new             = '0;
       unknown_at_accept    = 0;
       expect_slot          = -1;
+      expect_also          = '0;
       probe                = 0;
       slot                 = -1;
       generation           = -1;
