@@ -1,13 +1,15 @@
 # ==============================================================================
-# clock_report.tcl    Insertion delay and skew of each group tree
+# clock_report.tcl    Insertion delay, skew and shift-edge offsets by tree
 # ==============================================================================
 # Usage: WETHERBY_ODB=... WETHERBY_CORNER=slow|fast WETHERBY_MODE=func|shift
 #        WETHERBY_ROOT=... FLOW_HOME=... openroad -exit scripts/clock_report.tcl
 # The database is read with one corner's Liberty only, since with several the
 # clock latencies mix the corners. The trees are found from the root muxes
-# through the layout, and every figure is the clock arrival at the sink pins,
-# rising edge, with the mode's own constraints and placement parasitics, or
-# SPEF when WETHERBY_SPEF names one.
+# through the layout, and every figure is the arrival of the rising edge at
+# the sink pins from the tree's own clock, with the mode's own constraints
+# and placement parasitics, or SPEF when WETHERBY_SPEF names one. The last
+# line is 'check clock-tree/CORNER' in func mode and 'check
+# shift-offset/CORNER' in shift mode, PASS or FAIL.
 
 set root   $::env(WETHERBY_ROOT)
 set corner $::env(WETHERBY_CORNER)
@@ -36,17 +38,23 @@ set_wire_rc -clock -layer M5
 
 set ::clock_tree_built 1
 read_sdc $root/constraints/wetherby_$mode.sdc
-if {[info exists ::env(WETHERBY_SPEF)] && $::env(WETHERBY_SPEF) ne ""} {
-    read_spef $::env(WETHERBY_SPEF)
+set_propagated_clock [all_clocks]
+set spef [expr {[info exists ::env(WETHERBY_SPEF)] ? $::env(WETHERBY_SPEF) : ""}]
+if {$spef ne ""} {
+    read_spef $spef
 } else {
     estimate_parasitics -placement
 }
+
+# The path iterators below see only arrivals already searched
+sta::worst_slack_cmd max
 
 # ------------------------------------------------------------------------------
 # Tree sinks
 # ------------------------------------------------------------------------------
 # Walks forward from a root pin's net through buffers, inverters and clock
-# gates, and returns the clock pins of registers and macros that it reaches.
+# gates, and returns the clock pins of the registers and macros that it
+# reaches.
 proc tree_sinks {root_pin} {
     set sinks {}
     set visited [dict create]
@@ -65,12 +73,15 @@ proc tree_sinks {root_pin} {
             set inst   [$pin getInst]
             set master [$inst getMaster]
             set cell   [$master getName]
+            set port   [[$pin getMTerm] getName]
             if {[$master isBlock]} {
                 lappend sinks [list macro $pin]
             } elseif {[string match ICG* $cell]} {
                 lappend nets [[$inst findITerm GCLK] getNet]
             } elseif {[regexp {^(DFF|SDF|DHL|DLL|ASYNC)} $cell]} {
-                lappend sinks [list register $pin]
+                if {$port eq "CLK"} {
+                    lappend sinks [list register $pin]
+                }
             } else {
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal]} {
@@ -83,33 +94,63 @@ proc tree_sinks {root_pin} {
     return $sinks
 }
 
-proc pin_arrival {pin side} {
+# ------------------------------------------------------------------------------
+# Arrival from one clock
+# ------------------------------------------------------------------------------
+# {early late early_latency late_latency} in ps for the rising edge at a pin,
+# from the named clock's propagated paths only, or {} where that clock does
+# not arrive. Early and late are absolute times in the clock's cycle; a
+# latency is the arrival less the time of the source edge that launched it.
+proc clock_arrival {pin clock} {
     set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
-    set value [get_property [sta::find_pin $name] arrival_${side}_rise]
-    if {![string is double -strict $value]} {
-        error "clock: no $side arrival at $name ($value)"
+    set vertex [lindex [[sta::find_pin $name] vertices] 0]
+    set found {}
+    foreach side {min max} {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock (?:prop|ideal)\)} [$path tag] -> from mark]
+                    || $from ne $clock} {
+                continue
+            }
+            set time [expr {[$path arrival] * 1e12}]
+            set edge [expr {[[sta::find_clock $clock] time [expr {$mark eq "^" ? "rise" : "fall"}]] * 1e12}]
+            if {![dict exists $found $side]
+                    || ($side eq "min") == ($time < [lindex [dict get $found $side] 0])} {
+                dict set found $side [list $time [expr {$time - $edge}]]
+            }
+        }
+        $paths finish
     }
-    return $value
+    if {![dict exists $found min] || ![dict exists $found max]} {
+        return {}
+    }
+    lassign [dict get $found min] early early_latency
+    lassign [dict get $found max] late late_latency
+    return [list $early $late $early_latency $late_latency]
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
 # ------------------------------------------------------------------------------
-# Report
+# Trees
 # ------------------------------------------------------------------------------
 set block [ord::get_db_block]
 set trees {}
 foreach group {0 1 2 3} {
-    lappend trees "group$group" "u_test.g_group\[$group\].u_core_mux.u_cell"
+    set clock [expr {$mode eq "func" ? "core_clk" : "shift_clk$group"}]
+    lappend trees group$group "u_test.g_group\[$group\].u_core_mux.u_cell" $clock
 }
-lappend trees fabric u_test.u_fabric_mux.u_cell
+# The fabric registers shift with group 1
+lappend trees fabric u_test.u_fabric_mux.u_cell [expr {$mode eq "func" ? "fabric_clk" : "shift_clk1"}]
 
-# Shift edges come 2.5 ns apart by group; the fabric tree runs on group 1's
-set edge [dict create group0 0 group1 2500 group2 5000 group3 7500 fabric 2500]
-
-puts "clock: ---- $mode mode, $corner corner, times in ps ----"
-puts [format "clock: %-7s %6s %6s %8s %8s %8s %8s %7s %8s" tree registers macros \
+puts "clock: ---- $mode mode, $corner corner, times in ps[expr {$spef ne "" ? ", SPEF" : ""}] ----"
+puts [format "clock: %-7s %-10s %9s %6s %8s %8s %8s %8s %7s %8s" tree clock registers macros \
     early_min late_min late_mean late_max skew macro_gap]
-set means {}
-foreach {tree mux_name} $trees {
+set faults {}
+foreach {tree mux_name clock} $trees {
     # Names in the database keep the netlist's escaped brackets
     set mux [$block findInst $mux_name]
     if {$mux eq "NULL"} {
@@ -118,45 +159,130 @@ foreach {tree mux_name} $trees {
     if {$mux eq "NULL"} {
         error "clock: root mux $mux_name not found"
     }
-    set offset [expr {$mode eq "func" ? 0 : [dict get $edge $tree]}]
-    set late {}
+    if {[sta::find_clock $clock] eq "NULL"} {
+        error "clock: no clock $clock in the $mode constraints"
+    }
     set early {}
-    set macro_late {}
+    set late {}
+    set latency {}
+    set early_latencies {}
+    set macro_latency {}
+    set missing {}
     foreach sink [tree_sinks [$mux findITerm Y]] {
         lassign $sink kind pin
+        set arrival [clock_arrival $pin $clock]
+        if {$arrival eq ""} {
+            lappend missing "[[$pin getInst] getName]"
+            continue
+        }
         if {$kind eq "macro"} {
-            lappend macro_late [expr {[pin_arrival $pin max] - $offset}]
+            lappend macro_latency [lindex $arrival 3]
         } else {
-            lappend late  [expr {[pin_arrival $pin max] - $offset}]
-            lappend early [expr {[pin_arrival $pin min] - $offset}]
+            lassign $arrival early_time late_time early_latency late_latency
+            lappend early $early_time
+            lappend late  $late_time
+            lappend early_latencies $early_latency
+            lappend latency $late_latency
         }
     }
-    if {[llength $late] == 0} {
-        error "clock: tree $tree reaches no register"
+    set sinks [expr {[llength $late] + [llength $macro_latency] + [llength $missing]}]
+    if {[llength $missing]} {
+        lappend faults "$tree: $clock misses [llength $missing] of $sinks sinks"
+        puts "clock: $tree: $clock misses [llength $missing] of $sinks sinks, first [lrange $missing 0 2]"
     }
-    set mean [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
-    set low  [tcl::mathfunc::min {*}$late]
-    set high [tcl::mathfunc::max {*}$late]
+    if {[llength $late] == 0} {
+        if {[llength $missing] == 0} {
+            lappend faults "$tree: the tree reaches no register"
+        }
+        puts [format "clock: %-7s %-10s %9d %6d  no register reached by its clock" $tree $clock 0 \
+            [llength $macro_latency]]
+        continue
+    }
+    set arrivals(early,$tree) $early
+    set arrivals(late,$tree)  $late
+    set latencies($tree)      $latency
+    set low  [tcl::mathfunc::min {*}$latency]
+    set high [tcl::mathfunc::max {*}$latency]
     # Macro gap: the latest macro against the mean of the registers, negative
     # for a macro clocked ahead of them
-    set gap [expr {[llength $macro_late] ? [tcl::mathfunc::max {*}$macro_late] - $mean : 0.0}]
-    puts [format "clock: %-7s %6d %6d %8.1f %8.1f %8.1f %8.1f %7.1f %8.1f" $tree [llength $late] \
-        [llength $macro_late] [tcl::mathfunc::min {*}$early] $low $mean $high [expr {$high - $low}] $gap]
-    dict set means $tree $mean
+    set gap [expr {[llength $macro_latency] ? [tcl::mathfunc::max {*}$macro_latency] - [mean $latency] : 0.0}]
+    puts [format "clock: %-7s %-10s %9d %6d %8.1f %8.1f %8.1f %8.1f %7.1f %8.1f" $tree $clock \
+        [llength $latency] [llength $macro_latency] [tcl::mathfunc::min {*}$early_latencies] \
+        $low [mean $latency] $high [expr {$high - $low}] $gap]
 }
 
-# The four group trees as the one core_clk tree, or the shift-edge offsets
+# ------------------------------------------------------------------------------
+# Functional mode: the four group trees as one core_clk tree
+# ------------------------------------------------------------------------------
+# No bound is set on skew or insertion delay, so the check fails only where
+# a tree cannot be measured.
 if {$mode eq "func"} {
-    set spread {}
-    foreach group {0 1 2 3} {
-        lappend spread [dict get $means group$group]
+    set all {}
+    set skews {}
+    foreach tree {group0 group1 group2 group3 fabric} {
+        if {![info exists latencies($tree)]} {
+            continue
+        }
+        set values $latencies($tree)
+        if {$tree ne "fabric"} {
+            lappend all {*}$values
+        }
+        lappend skews [format "%s %.1f" $tree [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
     }
-    puts [format "clock: core_clk over groups 0 to 3: group means %.1f to %.1f ps, spread %.1f ps" \
-        [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread] \
-        [expr {[tcl::mathfunc::max {*}$spread] - [tcl::mathfunc::min {*}$spread]}]]
-} else {
-    foreach {from to} {group0 group1 group1 group2 group2 group3} {
-        puts [format "clock: shift edge %s to %s: %.1f ps beyond the nominal 2500" $from $to \
-            [expr {[dict get $means $to] - [dict get $means $from]}]]
+    if {[llength $all]} {
+        set low  [tcl::mathfunc::min {*}$all]
+        set high [tcl::mathfunc::max {*}$all]
+        set summary [format "core_clk %d registers, insertion %.1f to %.1f ps (mean %.1f), skew %.1f ps" \
+            [llength $all] $low $high [mean $all] [expr {$high - $low}]]
+    } else {
+        set summary "core_clk reaches no register"
     }
+    puts "clock: $summary"
+    set verdict [expr {[llength $faults] ? "FAIL" : "PASS"}]
+    puts "check clock-tree/$corner $verdict $summary; tree skew [join $skews {, }] ps;\
+        no bar in the specification, figures only[expr {[llength $faults] ? "; [join $faults {; }]" : ""}]"
+}
+
+# ------------------------------------------------------------------------------
+# Shift mode: edge offsets between successive groups at the flops
+# ------------------------------------------------------------------------------
+# Every flop of the later group must clock 2.5 ns within 0.25 ns after every
+# flop of the earlier one, so the range runs from the earliest flop of the
+# later group less the latest of the earlier, to the latest less the
+# earliest, for early and for late arrivals alike. Group 3 is followed by
+# group 0 of the next shift cycle.
+if {$mode eq "shift"} {
+    foreach side {early late} {
+        if {[info exists arrivals($side,group1)] && [info exists arrivals($side,fabric)]} {
+            lappend arrivals($side,group1) {*}$arrivals($side,fabric)
+        }
+    }
+    set period [expr {[[sta::find_clock shift_clk0] period] * 1e12}]
+    set offsets {}
+    foreach {from to} {0 1 1 2 2 3 3 0} {
+        if {![info exists arrivals(late,group$from)] || ![info exists arrivals(late,group$to)]} {
+            lappend offsets "$from>$to not measured"
+            set unmeasured 1
+            continue
+        }
+        set wrap [expr {$to == 0 ? $period : 0.0}]
+        set low  Inf
+        set high -Inf
+        foreach side {early late} {
+            set before $arrivals($side,group$from)
+            set after  $arrivals($side,group$to)
+            set low  [expr {min($low,  [tcl::mathfunc::min {*}$after] + $wrap - [tcl::mathfunc::max {*}$before])}]
+            set high [expr {max($high, [tcl::mathfunc::max {*}$after] + $wrap - [tcl::mathfunc::min {*}$before])}]
+        }
+        set means [expr {[mean $arrivals(late,group$to)] + $wrap - [mean $arrivals(late,group$from)]}]
+        puts [format "clock: shift edge group %d to %d: %.1f to %.1f ps at the flops, %.1f ps between means" \
+            $from $to $low $high $means]
+        lappend offsets [format "%d>%d %.0f..%.0f" $from $to $low $high]
+        if {$low < 2250.0 || $high > 2750.0} {
+            lappend faults [format "group %d to %d spans %.1f to %.1f ps" $from $to $low $high]
+        }
+    }
+    set verdict [expr {[llength $faults] || [info exists unmeasured] ? "FAIL" : "PASS"}]
+    puts "check shift-offset/$corner $verdict [join $offsets {, }] ps at the flops, limit 2250 to 2750 ps[expr \
+        {[llength $faults] ? "; [join $faults {; }]" : ""}]"
 }
