@@ -2,16 +2,32 @@
 # wetherby.toml    Wetherby-RFE sign-off configuration
 # ==============================================================================
 
-include = "signoff/wetherby.limits.toml"
+include = ["signoff/wetherby.limits.toml", "signoff/wetherby_bumps.toml", "signoff/wetherby_$workload.toml"]
 design  = "design.json"
+name    = "wetherby-$workload"
+
+# The power workload is func (peak functional) or shift (scan shift), and
+# flow_variant names the flow results to judge.
+[vars]
+workload     = "func"
+flow_variant = "base"
 
 # About 50,000 cells and 12 macros, flat
 patience = 3
 
 [files]
-synth = "build/flow/results/asap7/wetherby/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/wetherby/base/6_final.odb"
-gds   = "build/flow/results/asap7/wetherby/base/6_final.gds"
+synth = "build/flow/results/asap7/wetherby/$flow_variant/1_2_yosys.v"
+odb   = "build/flow/results/asap7/wetherby/$flow_variant/6_final.odb"
+gds   = "build/flow/results/asap7/wetherby/$flow_variant/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+# Every macro is taken as active. The feed points under the bumps are in
+# signoff/wetherby_bumps.toml, from scripts/bump_sources.tcl.
+[power]
+macro_mw.fakeram7_256x256 = 3.0
+macro_mw.fakeram_256x64   = 1.0
 
 # ------------------------------------------------------------------------------
 # Modes
