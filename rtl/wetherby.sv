@@ -81,12 +81,17 @@ module wetherby
   localparam int SLOT_BITS = $clog2(SLOTS);
   localparam int BEAT_BITS = $clog2(BUFFER_BEATS / SLOTS);
 
-  // Shift groups: 0 receive and channel L, 1 control, 2 channel H, 3 transmit.
-  // Channel H holds no register with a reset.
+  // Shift group boundaries. The chunk fields of the slots below LOW_SLOTS
+  // are in group 0, and the bits of channel H's write data register below
+  // HIGH_SPLIT in group 1. Both are set for SLOTS = 32 from the synthesized
+  // flip-flop counts.
+  localparam int LOW_SLOTS  = 29;
+  localparam int HIGH_SPLIT = 166;
+
+  // Shift groups: 0 receive and channel L, 1 middle, 2 channel H and the
+  // transmit queues, 3 transmit.
   logic [3:0]                          group_clock;
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0]                          group_reset;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0]                          group_scan_enable;
   logic                                fabric_clock;
   logic                                core_in_reset;
@@ -315,11 +320,15 @@ module wetherby
   );
 
   wetherby_slot_table #(
-    .SLOTS (SLOTS)
+    .SLOTS     (SLOTS),
+    .LOW_SLOTS (LOW_SLOTS)
   ) u_slots (
     .clock           (group_clock[1]),
     .reset           (group_reset[1]),
     .scan_enable     (group_scan_enable[1]),
+    .clock_low       (group_clock[0]),
+    .reset_low       (group_reset[0]),
+    .scan_enable_low (group_scan_enable[0]),
     .allocate        (allocate),
     .free_slot       (free_slot),
     .free_at_least   (free_at_least),
@@ -449,10 +458,12 @@ module wetherby
   );
 
   wetherby_chunk_buffer #(
-    .SLOTS (SLOTS)
+    .SLOTS      (SLOTS),
+    .HIGH_SPLIT (HIGH_SPLIT)
   ) u_buffer (
     .clock              (group_clock[1]),
     .reset              (group_reset[1]),
+    .scan_enable        (group_scan_enable[1]),
     .clock_low          (group_clock[0]),
     .scan_enable_low    (group_scan_enable[0]),
     .clock_high         (group_clock[2]),
@@ -495,6 +506,9 @@ module wetherby
     .clock                  (group_clock[3]),
     .reset                  (group_reset[3]),
     .scan_enable            (group_scan_enable[3]),
+    .clock_high             (group_clock[2]),
+    .reset_high             (group_reset[2]),
+    .scan_enable_high       (group_scan_enable[2]),
     .crossbar_valid         (crossbar_valid),
     .crossbar_slot          (crossbar_slot),
     .crossbar_child         (crossbar_child),

@@ -5,12 +5,14 @@
 module wetherby_chunk_buffer
   import wetherby_pkg::*;
 #(
-  parameter  int SLOTS     = 64,
-  localparam int SLOT_BITS = $clog2(SLOTS)
+  parameter  int SLOTS      = 64,
+  parameter  int HIGH_SPLIT = 0,
+  localparam int SLOT_BITS  = $clog2(SLOTS)
 ) (
-  // Write buffer control
+  // Write buffer control, channel H write buffer
   input  logic                                clock,
   input  logic                                reset,
+  input  logic                                scan_enable,
 
   // Channel L (data bits 0 to 255, check macros of banks 0 and 2)
   input  logic                                clock_low,
@@ -90,6 +92,7 @@ module wetherby_chunk_buffer
   logic [BANKS-1:0][ROW_BITS-1:0]        bank_address;
   logic                                  low_write_clock;
   logic                                  high_write_clock;
+  logic [CHANNEL_WIDTH-1:0]              high_write_data;
 
   logic [1:0]                            count_q;
   logic [1:0]                            write_pointer_q;
@@ -101,7 +104,7 @@ module wetherby_chunk_buffer
   logic                                  high_empty_q;
   logic [1:0]                            high_pointer_q;
   logic [CHANNEL_WIDTH-1:0]              low_write_data_q;
-  logic [CHANNEL_WIDTH-1:0]              high_write_data_q;
+  logic [CHANNEL_WIDTH-1:HIGH_SPLIT]     high_write_data_q;
   logic [BANKS-1:0]                      low_enable_q;
   logic [BANKS-1:0]                      low_write_q;
   logic [BANKS-1:0][ROW_BITS-1:0]        low_address_q;
@@ -173,13 +176,14 @@ module wetherby_chunk_buffer
   end
 
   // Each channel keeps its own copy of the head select, because the select
-  // reaches 320 data bits in each channel.
+  // reaches 320 data bits in each channel. Channel H's copy is clocked with
+  // its entries.
   always_ff @(posedge clock_low) begin
     low_empty_q   <= count_next == 2'd0;
     low_pointer_q <= read_pointer_next;
   end
 
-  always_ff @(posedge clock_high) begin
+  always_ff @(posedge clock) begin
     high_empty_q   <= count_next == 2'd0;
     high_pointer_q <= read_pointer_next;
   end
@@ -187,6 +191,8 @@ module wetherby_chunk_buffer
   assign beat_low  = {beat_data[ROW_WIDTH-1:DATA_WIDTH], beat_data[HALF_WIDTH-1:0]};
   assign beat_high = {beat_data[ROW_WIDTH-1:DATA_WIDTH], beat_data[DATA_WIDTH-1:HALF_WIDTH]};
 
+  // Channel H's entries are clocked with the write buffer control in shift
+  // group 1, so that the shift groups are of equal size.
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic                     low_clock;
     logic                     high_clock;
@@ -213,9 +219,9 @@ module wetherby_chunk_buffer
     );
 
     wetherby_clock_gate u_high_gate (
-      .clock       (clock_high),
+      .clock       (clock),
       .enable      (entry_open[e]),
-      .test_enable (scan_enable_high),
+      .test_enable (scan_enable),
       .gated_clock (high_clock)
     );
 
@@ -256,7 +262,9 @@ module wetherby_chunk_buffer
   // ==========================================================================
 
   // The write data registers load the head every cycle; only a bank whose
-  // write enable is set takes it.
+  // write enable is set takes it. The bits of channel H's register below
+  // HIGH_SPLIT are clocked with shift group 1, which sets the balance between
+  // groups 1 and 2.
   wetherby_clock_gate u_low_write_gate (
     .clock       (clock_low),
     .enable      (head_valid),
@@ -276,7 +284,27 @@ module wetherby_chunk_buffer
   end
 
   always_ff @(posedge high_write_clock) begin
-    high_write_data_q <= head_high ^ inject_high;
+    high_write_data_q <= head_high[CHANNEL_WIDTH-1:HIGH_SPLIT] ^ inject_high[CHANNEL_WIDTH-1:HIGH_SPLIT];
+  end
+
+  assign high_write_data[CHANNEL_WIDTH-1:HIGH_SPLIT] = high_write_data_q;
+
+  if (HIGH_SPLIT > 0) begin : g_high_split
+    logic                  split_clock;
+    logic [HIGH_SPLIT-1:0] write_data_q;
+
+    wetherby_clock_gate u_gate (
+      .clock       (clock),
+      .enable      (head_valid),
+      .test_enable (scan_enable),
+      .gated_clock (split_clock)
+    );
+
+    always_ff @(posedge split_clock) begin
+      write_data_q <= head_high[HIGH_SPLIT-1:0] ^ inject_high[HIGH_SPLIT-1:0];
+    end
+
+    assign high_write_data[HIGH_SPLIT-1:0] = write_data_q;
   end
 
   always_comb begin
@@ -322,7 +350,7 @@ module wetherby_chunk_buffer
       .enable     (high_enable_q[b]),
       .write      (high_write_q[b]),
       .address    (high_address_q[b]),
-      .write_data (high_write_data_q[HALF_WIDTH-1:0]),
+      .write_data (high_write_data[HALF_WIDTH-1:0]),
       .read_data  (read_high[b])
     );
 
@@ -332,7 +360,7 @@ module wetherby_chunk_buffer
       .write      (LOW_CHECK ? low_write_q[b] : high_write_q[b]),
       .address    (LOW_CHECK ? low_address_q[b] : high_address_q[b]),
       .write_data (LOW_CHECK ? low_write_data_q[CHANNEL_WIDTH-1:HALF_WIDTH]
-                             : high_write_data_q[CHANNEL_WIDTH-1:HALF_WIDTH]),
+                             : high_write_data[CHANNEL_WIDTH-1:HALF_WIDTH]),
       .read_data  (read_check[b])
     );
   end

@@ -3,12 +3,18 @@
 // ============================================================================
 
 module wetherby_skid_buffer #(
-  parameter int WIDTH = 8,
-  parameter int DEPTH = 4
+  parameter int WIDTH       = 8,
+  parameter int DEPTH       = 4,
+  parameter int WRITE_WIDTH = 0
 ) (
   input  logic             clock,
   input  logic             reset,
   input  logic             scan_enable,
+
+  // Write pointer and the low WRITE_WIDTH bits of every entry
+  input  logic             write_clock,
+  input  logic             write_reset,
+  input  logic             write_scan_enable,
 
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_data,
@@ -38,39 +44,67 @@ module wetherby_skid_buffer #(
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      count_q         <= '0;
-      write_pointer_q <= '0;
-      read_pointer_q  <= '0;
+      count_q        <= '0;
+      read_pointer_q <= '0;
     end else begin
       count_q <= count_q + (POINTER_BITS+1)'(store) - (POINTER_BITS+1)'(release_entry);
-      if (store) begin
-        write_pointer_q <= (write_pointer_q == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer_q + 1'b1;
-      end
       if (release_entry) begin
         read_pointer_q <= (read_pointer_q == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer_q + 1'b1;
       end
     end
   end
 
+  always_ff @(posedge write_clock) begin
+    if (write_reset) begin
+      write_pointer_q <= '0;
+    end else if (store) begin
+      write_pointer_q <= (write_pointer_q == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer_q + 1'b1;
+    end
+  end
+
+  // The gates open for any input at the write pointer, not only a stored
+  // one, so that their enables stay clear of out_ready. An entry loaded while
+  // the buffer is empty is never read.
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-    logic             entry_clock;
-    logic [WIDTH-1:0] entry_q;
+    logic entry_open;
 
-    // The gate opens for any input at the write pointer, not only a stored
-    // one, so that its enable stays clear of out_ready. An entry loaded while
-    // the buffer is empty is never read.
-    wetherby_clock_gate u_gate (
-      .clock       (clock),
-      .enable      (in_valid & (write_pointer_q == POINTER_BITS'(e))),
-      .test_enable (scan_enable),
-      .gated_clock (entry_clock)
-    );
+    assign entry_open = in_valid & (write_pointer_q == POINTER_BITS'(e));
 
-    always_ff @(posedge entry_clock) begin
-      entry_q <= in_data;
+    if (WRITE_WIDTH > 0) begin : g_write_side
+      logic                   entry_clock;
+      logic [WRITE_WIDTH-1:0] entry_q;
+
+      wetherby_clock_gate u_gate (
+        .clock       (write_clock),
+        .enable      (entry_open),
+        .test_enable (write_scan_enable),
+        .gated_clock (entry_clock)
+      );
+
+      always_ff @(posedge entry_clock) begin
+        entry_q <= in_data[WRITE_WIDTH-1:0];
+      end
+
+      assign entry[e][WRITE_WIDTH-1:0] = entry_q;
     end
 
-    assign entry[e] = entry_q;
+    if (WRITE_WIDTH < WIDTH) begin : g_read_side
+      logic                         entry_clock;
+      logic [WIDTH-WRITE_WIDTH-1:0] entry_q;
+
+      wetherby_clock_gate u_gate (
+        .clock       (clock),
+        .enable      (entry_open),
+        .test_enable (scan_enable),
+        .gated_clock (entry_clock)
+      );
+
+      always_ff @(posedge entry_clock) begin
+        entry_q <= in_data[WIDTH-1:WRITE_WIDTH];
+      end
+
+      assign entry[e][WIDTH-1:WRITE_WIDTH] = entry_q;
+    end
   end
 
 endmodule

@@ -6,12 +6,18 @@ module wetherby_slot_table
   import wetherby_pkg::*;
 #(
   parameter  int SLOTS     = 64,
+  parameter  int LOW_SLOTS = 0,
   localparam int SLOT_BITS = $clog2(SLOTS),
   localparam int BEAT_BITS = $clog2(BUFFER_BEATS / SLOTS)
 ) (
   input  logic                                clock,
   input  logic                                reset,
   input  logic                                scan_enable,
+
+  // Chunk fields of the slots below LOW_SLOTS
+  input  logic                                clock_low,
+  input  logic                                reset_low,
+  input  logic                                scan_enable_low,
 
   // Allocation
   input  logic                                allocate,
@@ -152,6 +158,7 @@ module wetherby_slot_table
     logic [CHILDREN-1:0] ack_here;
     logic [CHILDREN-1:0] nack_here;
     logic [CHILDREN-1:0] nack_set;
+    logic                field_reset;
     logic                field_clock;
     logic [7:0]          generation_q;
     logic [1:0]          start_bank_q;
@@ -243,16 +250,22 @@ module wetherby_slot_table
       end
     end
 
-    // Chunk fields
+    // Chunk fields. Those of the slots below LOW_SLOTS are clocked with shift
+    // group 0, whose receive registers load them, so that the shift groups
+    // are of equal size.
+    localparam bit LOW_FIELDS = s < LOW_SLOTS;
+
+    assign field_reset = LOW_FIELDS ? reset_low : reset;
+
     wetherby_clock_gate u_field_gate (
-      .clock       (clock),
-      .enable      (alloc_here | reset),
-      .test_enable (scan_enable),
+      .clock       (LOW_FIELDS ? clock_low : clock),
+      .enable      (alloc_here | field_reset),
+      .test_enable (LOW_FIELDS ? scan_enable_low : scan_enable),
       .gated_clock (field_clock)
     );
 
     always_ff @(posedge field_clock) begin
-      if (reset) begin
+      if (field_reset) begin
         generation_q <= '0;
       end else begin
         generation_q <= generation_q + 8'd1;

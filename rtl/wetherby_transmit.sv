@@ -12,6 +12,11 @@ module wetherby_transmit
   input  logic                                reset,
   input  logic                                scan_enable,
 
+  // Queue write side and credit counters
+  input  logic                                clock_high,
+  input  logic                                reset_high,
+  input  logic                                scan_enable_high,
+
   // Crossbar registers
   input  logic [PORTS-1:0]                    crossbar_valid,
   input  logic [PORTS-1:0][SLOT_BITS-1:0]     crossbar_slot,
@@ -151,19 +156,26 @@ module wetherby_transmit
       );
     end
 
+    // The data and check bits of each entry and the write pointer are
+    // clocked with shift group 2, which holds the west part of the east
+    // region, so that the shift groups are of equal size.
     wetherby_skid_buffer #(
-      .WIDTH (QUEUE_WIDTH),
-      .DEPTH (QUEUE_DEPTH)
+      .WIDTH       (QUEUE_WIDTH),
+      .DEPTH       (QUEUE_DEPTH),
+      .WRITE_WIDTH (ROW_WIDTH)
     ) u_queue (
-      .clock       (clock),
-      .reset       (reset),
-      .scan_enable (scan_enable),
-      .in_valid    (crossbar_valid[p]),
-      .in_data     ({crossbar_slot[p], crossbar_child[p], crossbar_replay[p], crossbar_last[p],
-                     parity, syndrome, crossbar_check, crossbar_data}),
-      .out_ready   (stage_take),
-      .out_valid   (queue_valid),
-      .out_data    (queue_data)
+      .clock             (clock),
+      .reset             (reset),
+      .scan_enable       (scan_enable),
+      .write_clock       (clock_high),
+      .write_reset       (reset_high),
+      .write_scan_enable (scan_enable_high),
+      .in_valid          (crossbar_valid[p]),
+      .in_data           ({crossbar_slot[p], crossbar_child[p], crossbar_replay[p], crossbar_last[p],
+                           parity, syndrome, crossbar_check, crossbar_data}),
+      .out_ready         (stage_take),
+      .out_valid         (queue_valid),
+      .out_data          (queue_data)
     );
 
     // ========================================================================
@@ -302,22 +314,30 @@ module wetherby_transmit
     // ========================================================================
 
     // A beat holds its credit from the read issue until it leaves the output
-    // register. The handshake is seen through registers one cycle later.
+    // register. The handshake is seen through registers one cycle later. The
+    // credit counter is clocked with shift group 2, like the queue's write
+    // side.
+    always_ff @(posedge clock_high) begin
+      if (reset_high) begin
+        pipeline_count_q <= '0;
+      end else begin
+        pipeline_count_q <= pipeline_count_q + 3'(issue[p]) - 3'(push);
+      end
+    end
+
     always_ff @(posedge clock) begin
       if (reset) begin
-        pipeline_count_q         <= '0;
-        port_ready_q             <= 1'b0;
-        presented_valid_q        <= 1'b0;
-        error_valid_q            <= 1'b0;
-        corrected_lanes_q        <= '0;
-        uncorrectable_lanes_q    <= '0;
+        port_ready_q          <= 1'b0;
+        presented_valid_q     <= 1'b0;
+        error_valid_q         <= 1'b0;
+        corrected_lanes_q     <= '0;
+        uncorrectable_lanes_q <= '0;
       end else begin
-        pipeline_count_q         <= pipeline_count_q + 3'(issue[p]) - 3'(push);
-        port_ready_q             <= tx_tready[p];
-        presented_valid_q        <= output_valid_q;
-        error_valid_q            <= push & (|uncorrectable);
-        corrected_lanes_q        <= push ? corrected : '0;
-        uncorrectable_lanes_q    <= push ? uncorrectable : '0;
+        port_ready_q          <= tx_tready[p];
+        presented_valid_q     <= output_valid_q;
+        error_valid_q         <= push & (|uncorrectable);
+        corrected_lanes_q     <= push ? corrected : '0;
+        uncorrectable_lanes_q <= push ? uncorrectable : '0;
       end
     end
 
