@@ -1,5 +1,5 @@
 // ============================================================================
-// wetherby_transmit.sv    Egress SEC-DED, output registers and skids
+// wetherby_transmit.sv    Egress SEC-DED and the two output registers
 // ============================================================================
 
 module wetherby_transmit
@@ -89,12 +89,12 @@ module wetherby_transmit
   logic [PORTS-1:0][3:0] uncorrectable_lanes;
 
   // Each port's beats from the crossbar wait in a queue, then pass the
-  // syndrome register, the output register and its skid register. Credits
-  // bound the beats in flight to these six places.
+  // syndrome register and one of two output registers. Credits bound the
+  // beats in flight to these six places.
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     logic                        stage_take;
     logic                        push;
-    logic                        output_free;
+    logic                        taken;
     logic                        queue_valid;
     logic [QUEUE_WIDTH-1:0]      queue_data;
     logic [CHECK_WIDTH-1:0]      crossbar_check;
@@ -106,10 +106,10 @@ module wetherby_transmit
     logic [LANES-1:0]            corrected;
     logic [LANES-1:0]            uncorrectable;
     beat_t                       fresh;
-    beat_t                       output_next;
+    beat_t [1:0]                 entry_beat;
+    beat_t                       presented;
+    logic                        presented_valid;
     logic                        stage_clock;
-    logic                        output_clock;
-    logic                        skid_clock;
 
     logic [2:0]                  pipeline_count_q;
     logic                        stage_valid_q;
@@ -122,10 +122,9 @@ module wetherby_transmit
     logic [2:0]                  stage_child;
     logic                        stage_replay;
     logic                        stage_last;
-    logic                        skid_valid_q;
-    beat_t                       skid_beat_q;
-    logic                        output_valid_q;
-    beat_t                       output_beat_q;
+    logic [1:0]                  entry_valid_q;
+    logic                        read_pointer_q;
+    logic                        write_pointer_q;
     logic                        port_ready_q;
     logic                        presented_valid_q;
     logic                        presented_last_q;
@@ -182,10 +181,10 @@ module wetherby_transmit
     // Syndrome register
     // ========================================================================
 
-    // The stage moves on whenever the skid register is empty, so its control
-    // is registered and txN_tready reaches only the two holding registers.
-    assign push       = stage_valid_q & !skid_valid_q;
-    assign stage_take = !stage_valid_q | !skid_valid_q;
+    // The stage moves on whenever the next output register is empty, so its
+    // control is registered.
+    assign push       = stage_valid_q & !entry_valid_q[write_pointer_q];
+    assign stage_take = !stage_valid_q | !entry_valid_q[write_pointer_q];
 
     wetherby_clock_gate u_stage_gate (
       .clock       (clock),
@@ -242,72 +241,75 @@ module wetherby_transmit
     assign fresh.length          = length[stage_slot];
 
     // ========================================================================
-    // Output register and skid register
+    // Output registers
     // ========================================================================
 
-    // A beat pushed while the port stalls waits in the skid register, which
-    // the output register drains first.
-    assign output_free = !output_valid_q | tx_tready[p];
-    assign output_next = skid_valid_q ? skid_beat_q : fresh;
+    // Two output registers take beats in turn and are presented in turn, so
+    // that tx_tready moves only the valid bits and the read pointer. Their
+    // gates open on internal state alone, because tx_tready arrives too late
+    // for a gate enable.
+    assign taken = entry_valid_q[read_pointer_q] & tx_tready[p];
 
     always_ff @(posedge clock) begin
       if (reset) begin
-        output_valid_q <= 1'b0;
-        skid_valid_q   <= 1'b0;
+        entry_valid_q   <= '0;
+        read_pointer_q  <= 1'b0;
+        write_pointer_q <= 1'b0;
       end else begin
-        output_valid_q <= !output_free | skid_valid_q | push;
-        skid_valid_q   <= !output_free & (skid_valid_q | push);
+        for (int e = 0; e < 2; e++) begin
+          entry_valid_q[e] <= (entry_valid_q[e] & !(taken & (read_pointer_q == 1'(e))))
+                            | (push & (write_pointer_q == 1'(e)));
+        end
+        if (taken) begin
+          read_pointer_q <= !read_pointer_q;
+        end
+        if (push) begin
+          write_pointer_q <= !write_pointer_q;
+        end
       end
     end
 
-    // The skid and output gates open on internal state alone, because
-    // tx_tready arrives too late for a gate enable. The output register
-    // holds its beat through its own enable while the port stalls, and a
-    // skid load with the port ready is never read.
-    wetherby_clock_gate u_skid_gate (
-      .clock       (clock),
-      .enable      (push & output_valid_q),
-      .test_enable (scan_enable),
-      .gated_clock (skid_clock)
-    );
+    for (genvar e = 0; e < 2; e++) begin : g_entry
+      logic  entry_clock;
+      beat_t entry_q;
 
-    always_ff @(posedge skid_clock) begin
-      skid_beat_q <= fresh;
-    end
+      wetherby_clock_gate u_gate (
+        .clock       (clock),
+        .enable      ((push & (write_pointer_q == 1'(e))) | reset),
+        .test_enable (scan_enable),
+        .gated_clock (entry_clock)
+      );
 
-    wetherby_clock_gate u_output_gate (
-      .clock       (clock),
-      .enable      (skid_valid_q | push | reset),
-      .test_enable (scan_enable),
-      .gated_clock (output_clock)
-    );
-
-    // The single-bit outputs are reset, so that they are known while the
-    // port is idle.
-    always_ff @(posedge output_clock) begin
-      if (reset) begin
-        output_beat_q.replay <= 1'b0;
-        output_beat_q.last   <= 1'b0;
-        output_beat_q.terror <= 1'b0;
-      end else if (output_free) begin
-        output_beat_q.replay <= output_next.replay;
-        output_beat_q.last   <= output_next.last;
-        output_beat_q.terror <= output_next.terror;
+      // The single-bit outputs are reset, so that they are known while the
+      // port is idle.
+      always_ff @(posedge entry_clock) begin
+        if (reset) begin
+          entry_q.replay <= 1'b0;
+          entry_q.last   <= 1'b0;
+          entry_q.terror <= 1'b0;
+        end else begin
+          entry_q.replay <= fresh.replay;
+          entry_q.last   <= fresh.last;
+          entry_q.terror <= fresh.terror;
+        end
       end
+
+      always_ff @(posedge entry_clock) begin
+        entry_q.data            <= fresh.data;
+        entry_q.check           <= fresh.check;
+        entry_q.slot            <= fresh.slot;
+        entry_q.child           <= fresh.child;
+        entry_q.generation      <= fresh.generation;
+        entry_q.tree            <= fresh.tree;
+        entry_q.sequence_number <= fresh.sequence_number;
+        entry_q.length          <= fresh.length;
+      end
+
+      assign entry_beat[e] = entry_q;
     end
 
-    always_ff @(posedge output_clock) begin
-      if (output_free) begin
-        output_beat_q.data            <= output_next.data;
-        output_beat_q.check           <= output_next.check;
-        output_beat_q.slot            <= output_next.slot;
-        output_beat_q.child           <= output_next.child;
-        output_beat_q.generation      <= output_next.generation;
-        output_beat_q.tree            <= output_next.tree;
-        output_beat_q.sequence_number <= output_next.sequence_number;
-        output_beat_q.length          <= output_next.length;
-      end
-    end
+    assign presented_valid = entry_valid_q[read_pointer_q];
+    assign presented       = entry_beat[read_pointer_q];
 
     // ========================================================================
     // Credits, copy ends and egress errors
@@ -334,7 +336,7 @@ module wetherby_transmit
         uncorrectable_lanes_q <= '0;
       end else begin
         port_ready_q          <= tx_tready[p];
-        presented_valid_q     <= output_valid_q;
+        presented_valid_q     <= presented_valid;
         error_valid_q         <= push & (|uncorrectable);
         corrected_lanes_q     <= push ? corrected : '0;
         uncorrectable_lanes_q <= push ? uncorrectable : '0;
@@ -342,13 +344,13 @@ module wetherby_transmit
     end
 
     always_ff @(posedge clock) begin
-      presented_last_q  <= output_beat_q.last;
-      presented_slot_q  <= output_beat_q.slot;
-      presented_child_q <= output_beat_q.child;
+      presented_last_q  <= presented.last;
+      presented_slot_q  <= presented.slot;
+      presented_child_q <= presented.child;
       error_slot_q      <= stage_slot;
     end
 
-    assign occupancy[p]     = pipeline_count_q + 3'(output_valid_q) + 3'(skid_valid_q);
+    assign occupancy[p]     = pipeline_count_q + 3'(entry_valid_q[0]) + 3'(entry_valid_q[1]);
     assign end_valid[p]     = port_ready_q & presented_valid_q & presented_last_q;
     assign end_slot[p]      = presented_slot_q;
     assign end_child[p]     = presented_child_q;
@@ -359,18 +361,18 @@ module wetherby_transmit
     assign corrected_lanes[p]     = 4'($countones(corrected_lanes_q));
     assign uncorrectable_lanes[p] = 4'($countones(uncorrectable_lanes_q));
 
-    assign tx_tvalid[p]     = output_valid_q;
-    assign tx_tdata[p]      = output_beat_q.data;
-    assign tx_tcheck[p]     = output_beat_q.check;
-    assign tx_tlast[p]      = output_beat_q.last;
-    assign tx_child[p]      = output_beat_q.child;
-    assign tx_slot[p]       = 7'(output_beat_q.slot);
-    assign tx_generation[p] = output_beat_q.generation;
-    assign tx_tree[p]       = output_beat_q.tree;
-    assign tx_sequence[p]   = output_beat_q.sequence_number;
-    assign tx_length[p]     = output_beat_q.length;
-    assign tx_replay[p]     = output_beat_q.replay;
-    assign tx_terror[p]     = output_beat_q.terror;
+    assign tx_tvalid[p]     = presented_valid;
+    assign tx_tdata[p]      = presented.data;
+    assign tx_tcheck[p]     = presented.check;
+    assign tx_tlast[p]      = presented.last;
+    assign tx_child[p]      = presented.child;
+    assign tx_slot[p]       = 7'(presented.slot);
+    assign tx_generation[p] = presented.generation;
+    assign tx_tree[p]       = presented.tree;
+    assign tx_sequence[p]   = presented.sequence_number;
+    assign tx_length[p]     = presented.length;
+    assign tx_replay[p]     = presented.replay;
+    assign tx_terror[p]     = presented.terror;
   end
 
   assign count_eg_corrected     = 5'(corrected_lanes[0]) + 5'(corrected_lanes[1]);
