@@ -37,8 +37,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 SYNTH_INPUTS      = $(VERILOG_FILES) flow/config.mk constraints/wetherby_flow.sdc
 FLOORPLAN_INPUTS  = flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl \
                     flow/tapcell.tcl flow/pdn.tcl flow/pdn_finish.tcl flow/scan.tcl
-PLACE_INPUTS      = flow/pins.tcl flow/scan_stitch.tcl flow/report_place.tcl \
-                    constraints/wetherby_func.sdc constraints/wetherby_capture.sdc
+PLACE_INPUTS      = flow/pins.tcl flow/scan_stitch.tcl
+PLACE_REPORT_INPUTS = flow/report_place.tcl constraints/wetherby_func.sdc constraints/wetherby_capture.sdc
 
 define content_stamp
 $(FLOW_STAMPS)/$(1).sha: FORCE
@@ -50,13 +50,14 @@ endef
 $(eval $(call content_stamp,synth,$(SYNTH_INPUTS),$(FLOW_DONT_USE) $(FLOW_VARIANT)))
 $(eval $(call content_stamp,floorplan,$(FLOORPLAN_INPUTS),$(WETHERBY_CELL_AREA_UM2)))
 $(eval $(call content_stamp,place,$(PLACE_INPUTS),))
+$(eval $(call content_stamp,place-report,$(PLACE_REPORT_INPUTS),))
 
 # ------------------------------------------------------------------------------
 # Stages
 # ------------------------------------------------------------------------------
 synth: $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
-place: $(FLOW_STAMPS)/place.done
+place: $(FLOW_STAMPS)/place-report.done
 
 $(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.sha
 	@test -n "$(strip $(VERILOG_FILES))" || { echo "flow: no RTL files in design.json"; exit 1; }
@@ -72,6 +73,11 @@ $(FLOW_STAMPS)/floorplan.done: $(FLOW_STAMPS)/synth.done $(FLOW_STAMPS)/floorpla
 $(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/floorplan.done $(FLOW_STAMPS)/place.sha
 	$(ORFS) clean_place
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+# The placement report reads the sign-off constraints, which do not change
+# the placement, so it has a stage of its own.
+$(FLOW_STAMPS)/place-report.done: $(FLOW_STAMPS)/place.done $(FLOW_STAMPS)/place-report.sha
 	set -o pipefail; for mode in func capture; do \
 	  WETHERBY_MODE=$$mode WETHERBY_ODB=$(abspath $(PLACED_ODB)) WETHERBY_ROOT=$(CURDIR) \
 	  WETHERBY_REPORTS=$(abspath $(FLOW_REPORTS)) FLOW_HOME=$(FLOW_HOME) \
@@ -83,11 +89,11 @@ $(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/floorplan.done $(FLOW_STAMPS)/place.sh
 # ------------------------------------------------------------------------------
 # Checks on the placed design
 # ------------------------------------------------------------------------------
-flow-check: $(FLOW_STAMPS)/place.done
+flow-check: $(FLOW_STAMPS)/place-report.done
 	WETHERBY_ODB=$(abspath $(PLACED_ODB)) WETHERBY_ROOT=$(CURDIR) \
 	  openroad -exit -no_init -no_splash scripts/flow_check.tcl
 
-early: $(FLOW_STAMPS)/place.done
+early: $(FLOW_STAMPS)/place-report.done
 	signoff run signoff/wetherby.toml --early $(PLACED_ODB) --out $(BUILD)/signoff/early
 
 # ------------------------------------------------------------------------------
@@ -154,3 +160,14 @@ $(FLOW_STAMPS)/finish.done: $(FLOW_STAMPS)/route.done $(FLOW_STAMPS)/finish.sha
 
 .PHONY: synth floorplan place flow-check early cts route-global route finish FORCE
 FORCE:
+
+# ------------------------------------------------------------------------------
+# Bump feed points for IR drop
+# ------------------------------------------------------------------------------
+# signoff/wetherby_bumps.toml is committed; this rewrites it from the
+# floorplan, which the outline fixes.
+bumps: $(FLOW_STAMPS)/floorplan.done
+	WETHERBY_ODB=$(abspath $(FLOW_RESULTS)/2_floorplan.odb) WETHERBY_OUT=$(CURDIR)/signoff/wetherby_bumps.toml \
+	  openroad -exit -no_init -no_splash scripts/bump_sources.tcl
+
+.PHONY: bumps
