@@ -58,6 +58,26 @@ bench: $(BENCH_BINARY)
 	test $$failed -eq 0
 
 # ------------------------------------------------------------------------------
+# Scan-shift power workload
+# ------------------------------------------------------------------------------
+
+# Not one of the design's runs: the power check of shift mode runs it on the
+# final netlist. Here it runs on the RTL, judged as a bench run.
+SCAN_FILL_LOG := $(BENCH_DIR)/test=scan_fill.log
+
+bench-scan-fill: $(BENCH_BINARY)
+	@timeout 60 $(BENCH_BINARY) +test=scan_fill +period_ns=$(BENCH_PERIOD) > $(SCAN_FILL_LOG) 2>&1; \
+	code=$$?; \
+	last=$$(grep -v '^- ' $(SCAN_FILL_LOG) | tail -n 1); \
+	grep -h -e '^FIGURE' -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $(SCAN_FILL_LOG); \
+	grep -h 'walltime' $(SCAN_FILL_LOG); \
+	test $$code -eq 0 && test "$$last" = "BENCH PASS" \
+	  && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $(SCAN_FILL_LOG) \
+	  && grep -q '^FIGURE scan_fill_start_ns' $(SCAN_FILL_LOG) && grep -q '^FIGURE scan_fill_end_ns' $(SCAN_FILL_LOG) \
+	  || { echo "bench-scan-fill: FAIL, log in $(SCAN_FILL_LOG)"; exit 1; }; \
+	echo "bench-scan-fill: PASS"
+
+# ------------------------------------------------------------------------------
 # Seed sweep: every run with seeds 1 to 25, four at a time
 # ------------------------------------------------------------------------------
 
@@ -125,4 +145,4 @@ bench-four-state-negative: $(FOUR_STATE_IMAGE)
 	vvp -n $(FOUR_STATE_IMAGE) +skip_reset > $(FOUR_STATE_DIR)/no_reset.log 2>&1; cat $(FOUR_STATE_DIR)/no_reset.log
 	grep -q 'BENCH FAIL.*after reset' $(FOUR_STATE_DIR)/no_reset.log
 
-.PHONY: bench bench-seeds bench-four-state bench-four-state-negative
+.PHONY: bench bench-scan-fill bench-seeds bench-four-state bench-four-state-negative

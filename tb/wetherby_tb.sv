@@ -3245,7 +3245,8 @@ module wetherby_tb;
     drain();
     check_counters("resets");
 
-    // Scan shift and capture inside both resets, then traffic again
+    // Scan shift inside both resets, then capture with both resets applied in
+    // test mode, then traffic again
     scan_session();
     expect_register(ADDRESS_STATUS, 32'd0, "STATUS after scan test");
     expect_register(ADDRESS_SCRATCH, 32'd0, "SCRATCH after scan test");
@@ -3253,36 +3254,91 @@ module wetherby_tb;
     expect_register(ADDRESS_SLOTS_USED, 32'd0, "SLOTS_USED after scan test");
     check_counters("after scan test", 1);
     recover_core(masks);
+    capture_session();
+    check_counters("after capture test", 1);
+    recover_core(masks);
     random_traffic_setup(trees);
     wait_cycles(400);
     drain();
     check_counters("traffic after scan test");
   endtask
 
+  // ==========================================================================
+  // Test mode
+  // ==========================================================================
+
+  // Scan-shift power workload: random scan_in for the fill, then the window
+  localparam int FILL_SHIFTS   = 2000;
+  localparam int WINDOW_SHIFTS = 1000;
+
+  // Each shift group's ports change only after the rising edge of its shift
+  // clock, which is test_clk edge 4n+g+1 counted from the restart in test
+  // mode. Group 2 drives no port but scan_out, which the RTL ties low, so
+  // scan_out is not watched.
+  bit            phase_watch = 0;
+  int            test_edge = 0;
+  int            group_changes [4];
+  logic [1279:0] group_seen [4];
+
+  function automatic logic [1279:0] group_ports(int g);
+    case (g)
+      0:       return 1280'(rx_tready);
+      1:       return 1280'({ev_ready, ahb_hreadyout, ahb_hresp, ahb_hrdata});
+      3:       return 1280'({sample_port(0), sample_port(1)});
+      default: return '0;
+    endcase
+  endfunction
+
+  initial begin
+    forever begin
+      @(posedge test_clk);
+      #(test_period * 0.25);
+      test_edge++;
+      for (int g = 0; g < 4 && phase_watch; g++) begin
+        logic [1279:0] value;
+        value = group_ports(g);
+        if (value !== group_seen[g]) begin
+          if ((test_edge - 1) % 4 != g) begin
+            fail($sformatf("group %0d ports changed at test_clk edge %0d, which is not an edge of shift_clk%0d",
+                           g, test_edge, g));
+          end
+          group_changes[g]++;
+          group_seen[g] = value;
+        end
+      end
+    end
+  end
+
   // Test mode is entered and left as the tester does it: test_clk stops
-  // while test_mode changes. The core reset outlasts test mode by more than
-  // its minimum, and the control reset by its minimum.
-  task automatic scan_session();
-    generate_enable      = 0;
-    core_reset_request   = 400;
-    fabric_reset_request = 240;
-    while (!(core_reset_seen && !ahb_hresetn && cycle - core_assert_cycle >= RESET_SETTLE)) begin
-      @(posedge core_clk);
-    end
+  // while test_mode changes. test_mode changes a quarter period after a
+  // falling core_clk edge, so that no root mux sees both of its inputs move
+  // at once. Flip-flop contents are not defined across the change, so the
+  // scoreboard rests until the core reset that must follow.
+  task automatic enter_test_mode(input bit watch);
     @(negedge test_clk);
     test_clock_stopped = 1;
-    #(2.0 * test_period);
-    test_mode = 1'b1;
+    @(negedge core_clk);
+    #(core_period * 0.25);
+    test_mode         = 1'b1;
+    scoreboard_active = 0;
     #(test_period);
-    test_clock_stopped = 0;
-    for (int shift = 0; shift < 48; shift++) begin
-      @(negedge test_clk);
-      scan_en = (shift % 16) < 12;
-      scan_in = 16'($urandom());
+    test_edge   = 0;
+    phase_watch = watch;
+    for (int g = 0; g < 4; g++) begin
+      group_seen[g]    = group_ports(g);
+      group_changes[g] = 0;
     end
+    test_clock_stopped = 0;
+  endtask
+
+  // Both resets must still be in force when test mode ends and must outlast
+  // it by their minimum lengths
+  task automatic leave_test_mode();
     @(negedge test_clk);
     test_clock_stopped = 1;
-    #(2.0 * test_period);
+    phase_watch        = 0;
+    @(negedge core_clk);
+    #(core_period * 0.25);
     test_mode = 1'b0;
     scan_en   = 1'b0;
     scan_in   = '0;
@@ -3296,6 +3352,127 @@ module wetherby_tb;
       @(posedge core_clk);
     end
     wait_cycles(RESET_SETTLE + 8);
+  endtask
+
+  // Capture with both resets. They are applied at the falling test_clk edge
+  // after a shift_clk1 edge, inside group 1's input budget, and the ready and
+  // valid outputs must fall within eight shift cycles, each listed group's
+  // ports changing on that group's own shift clock.
+  task automatic capture_resets(input logic [3:0] groups, input int core_cycles, input int fabric_cycles);
+    int changes_before [4];
+    do begin
+      @(negedge test_clk);
+    end while (test_edge % 4 != 2);
+    changes_before    = group_changes;
+    core_rst_n        = 1'b0;
+    core_reset_left   = core_cycles;
+    ahb_hresetn       = 1'b0;
+    fabric_reset_left = fabric_cycles;
+    repeat (32) @(negedge test_clk);
+    for (int g = 0; g < 4; g++) begin
+      if (groups[g] && group_changes[g] == changes_before[g]) begin
+        fail($sformatf("no port of shift group %0d changed in eight shift cycles of reset in test mode", g));
+      end
+    end
+    if (rx_tready !== 1'b0 || ev_ready !== 1'b0 || tx_tvalid[0] !== 1'b0 || tx_tvalid[1] !== 1'b0) begin
+      fail("a ready or valid output is still high after eight shift cycles of reset in test mode");
+    end
+  endtask
+
+  // A copy waits at each port with txN_tready low, so that every watched
+  // group has a port to clear in capture
+  task automatic capture_session();
+    chunk_c c;
+    longint start;
+    default_children();
+    write_tree(6, 8'hFF);
+    ready_permille[0] = 0;
+    ready_permille[1] = 0;
+    c = plan_chunk(6, slot_beats, slot_beats, 0);
+    directed.push_back(c);
+    start = cycle;
+    while (!(c.accepted && c.received == c.beats && tx_seen[0].tvalid && tx_seen[1].tvalid)) begin
+      @(posedge core_clk);
+      if (cycle - start > 2000) begin
+        fail("a copy did not reach each transmit port before capture");
+        break;
+      end
+    end
+    wait_events_sent();
+    wait_cycles(8);
+    if (rx_tready !== 1'b1 || ev_ready !== 1'b1) begin
+      fail("rx_tready or ev_ready is low before capture");
+    end
+    enter_test_mode(1);
+    capture_resets(4'b1011, 400, 240);
+    leave_test_mode();
+    ready_permille[0] = 1000;
+    ready_permille[1] = 1000;
+  endtask
+
+  // Scan shift and capture inside both resets
+  task automatic scan_session();
+    generate_enable      = 0;
+    core_reset_request   = 400;
+    fabric_reset_request = 240;
+    while (!(core_reset_seen && !ahb_hresetn && cycle - core_assert_cycle >= RESET_SETTLE)) begin
+      @(posedge core_clk);
+    end
+    enter_test_mode(0);
+    for (int shift = 0; shift < 48; shift++) begin
+      @(negedge test_clk);
+      scan_en = (shift % 16) < 12;
+      scan_in = 16'($urandom());
+    end
+
+    // Two shift cycles with scan_en low clear every group's enable register,
+    // so that the next entry to test mode captures from its first edge
+    scan_en = 1'b0;
+    repeat (8) @(negedge test_clk);
+    leave_test_mode();
+  endtask
+
+  // Random fill of every chain at 100 MHz, the power workload of shift mode.
+  // A first scan session clears the groups' enable registers. The resets are
+  // then applied in capture, which shows that shift_clk0 and shift_clk1 run,
+  // and are held until test mode has ended.
+  task automatic test_scan_fill();
+    int hold_shifts;
+    int group;
+    scan_session();
+    set_enable(1);
+    wait_cycles(RESET_SETTLE);
+    if (rx_tready !== 1'b1 || ev_ready !== 1'b1) begin
+      fail("rx_tready or ev_ready is low before test mode");
+    end
+    // The resets last the whole fill, with ten core_clk and five fabric_clk
+    // cycles to a shift cycle
+    hold_shifts = FILL_SHIFTS + WINDOW_SHIFTS + 16;
+    enter_test_mode(1);
+    capture_resets(4'b0011, 10 * hold_shifts + 400, 5 * hold_shifts + 240);
+
+    // scan_en one shift cycle ahead: each group's enable register takes it
+    // on the group's next edge, and the group shifts from the edge after
+    do begin
+      @(negedge test_clk);
+    end while (test_edge % 4 != 1);
+    scan_en     = 1'b1;
+    phase_watch = 0;
+
+    // A group's four scan_in bits change 1.25 ns after its shift clock edge
+    for (int n = 0; n < 4 * (2 + FILL_SHIFTS + WINDOW_SHIFTS); n++) begin
+      @(negedge test_clk);
+      if (n == 4 * (2 + FILL_SHIFTS)) begin
+        $display("FIGURE scan_fill_start_ns %0d", $rtoi($realtime));
+      end
+      group                 = (test_edge + 3) % 4;
+      scan_in[4*group +: 4] = 4'($urandom());
+    end
+    @(negedge test_clk);
+    $display("FIGURE scan_fill_end_ns %0d", $rtoi($realtime));
+    leave_test_mode();
+    expect_register(ADDRESS_ID, ID_VALUE, "ID after scan fill");
+    expect_register(ADDRESS_CONTROL, 32'd0, "CONTROL after scan fill");
   endtask
 
   // ==========================================================================
@@ -3363,6 +3540,7 @@ module wetherby_tb;
       "core_reset":   begin cycle_limit = 80000; selected = 10; end
       "fabric_reset": begin cycle_limit = 40000; selected = 11; end
       "resets":       begin cycle_limit = 60000; selected = 12; end
+      "scan_fill":    begin cycle_limit = 40000; selected = 13; end
       default: begin
         fail($sformatf("unknown test '%s'", test_name));
         finish_run();
@@ -3386,5 +3564,6 @@ module wetherby_tb;
   initial begin wait (test_index == 10); test_core_reset();   finish_run(); end
   initial begin wait (test_index == 11); test_fabric_reset(); finish_run(); end
   initial begin wait (test_index == 12); test_resets();       finish_run(); end
+  initial begin wait (test_index == 13); test_scan_fill();    finish_run(); end
 
 endmodule
