@@ -6,3 +6,5 @@
 [power]
 mode     = "shift"
 workload = "+test=scan_fill"
+from_ns  = "scan_fill_start_ns"
+to_ns    = "scan_fill_end_ns"
