@@ -204,6 +204,11 @@ dict for {name peers} $::sram_clock_peers {
     puts [format "clock: %-36s from %-40s target %6.1f ps, arrival %6.1f ps" $name \
         [[[[sram_buffer $block $name] findITerm A] getNet] getName] [dict get $sram_targets $name] $arrival]
 }
+
+# ------------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ------------------------------------------------------------------------------
+source $::env(WETHERBY_ROOT)/flow/scan_reorder.tcl
 unset_case_analysis [get_ports test_mode]
 
 # ------------------------------------------------------------------------------
@@ -213,10 +218,19 @@ detailed_placement
 estimate_parasitics -placement
 report_checks -path_delay max -format full_clock_expanded
 
+# The database before repair is kept, so that repair can be studied and
+# run again without the tree.
+write_db $::env(RESULTS_DIR)/4_1_pre_repair.odb
+
 # Each setup iteration takes about 12 s at this size, so the iterations are
-# bounded and hold repair is reached in reasonable time.
+# bounded and hold repair is reached in reasonable time. Hold repair is held
+# to 10% of the instances in new buffers, the most that the 8% area bar
+# allows with the smallest buffer.
 # WETHERBY_CTS_REPAIR=0 leaves repair out, for a quick look at the tree.
 if {![info exists ::env(WETHERBY_CTS_REPAIR)] || $::env(WETHERBY_CTS_REPAIR)} {
-    repair_timing_helper -max_iterations 100
+    repair_timing_helper -setup -max_iterations 100
+    if {[catch {repair_timing_helper -hold -max_buffer_percent 10} message]} {
+        puts "clock: hold repair stopped: $message"
+    }
     detailed_placement
 }

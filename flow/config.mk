@@ -93,7 +93,11 @@ export SKIP_REPORT_METRICS     = 1
 # tree can stop with ODB-0445.
 export CTS_ARGS                = -sink_clustering_enable -repair_clock_nets -balance_levels \
                                  -apply_ndr none -buf_list BUFx12_ASAP7_75t_R
-export HOLD_SLACK_MARGIN       = 20
+# A hold margin of 20 ps called for over 15,000 buffers after the tree
+# without converging (variant gates), most of them on scan inputs between
+# neighbouring leaves; 10 ps covers the change from estimated to extracted
+# parasitics.
+export HOLD_SLACK_MARGIN       = 10
 export SETUP_SLACK_MARGIN      = 0
 
 # Setup repair after the tree takes about 12 s an iteration at this size, so
