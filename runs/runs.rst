@@ -100,6 +100,36 @@ both corners.
      - -653
      - 0
      - not run
+   * - place-7
+     - SLOTS 32, commit "Take the late inputs off three clock-gate enables" (variant gates)
+     - global placement
+     - 87,486
+     - 13,137
+     - -118.6
+     - -13,095
+     - not run
+     - 0
+     - not run
+   * - cts-gates
+     - as place-7
+     - clock tree and repair (stopped)
+     - not read
+     - not read
+     - -61.1
+     - not read
+     - -84.4 (repair stopped at 10,134 buffers)
+     - not run
+     - not run
+   * - place-8
+     - SLOTS 32, commit "Present each transmit port from two output registers in turn"
+     - global placement
+     - 86,272
+     - 13,021
+     - -0.8
+     - -1.9
+     - not run
+     - 0
+     - not run
 
 2 Records
 =========
@@ -113,3 +143,6 @@ The records of the runs that decided something follow.
 .. include:: place-4.rst
 .. include:: place-5.rst
 .. include:: place-6.rst
+.. include:: place-7.rst
+.. include:: cts-gates.rst
+.. include:: place-8.rst
