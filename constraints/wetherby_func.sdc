@@ -88,11 +88,6 @@ set_input_delay  {*}$core -min 0   [get_ports {core_rst_n scan_en scan_in*}]
 set_output_delay {*}$core -max 500 [get_ports scan_out*]
 set_output_delay {*}$core -min 0   [get_ports scan_out*]
 
-# scan_in reaches fabric-domain registers only at their scan inputs, which
-# the scan enables held low by test_mode deselect in this mode, so the
-# core_clk budget of the port has no fabric_clk capture to meet.
-set_false_path -from [get_ports scan_in*] -to [get_clocks fabric_clk]
-
 # ------------------------------------------------------------------------------
 # Clock-domain crossings
 # ------------------------------------------------------------------------------
