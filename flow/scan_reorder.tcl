@@ -1,18 +1,22 @@
 # ==============================================================================
-# scan_reorder.tcl    Scan chains reordered by clock leaf after the tree
+# scan_reorder.tcl    Scan chains regrouped by clock leaf after the tree
 # ==============================================================================
-# Chains stitched by location pass between leaves of the tree whose arrivals
-# differ by up to 200 ps, and at the fast corner about 4,800 scan inputs
-# then missed hold. Each chain keeps its flops and its ends at the ports, but
-# its flops are taken leaf by leaf, latest leaf first, so that every hop
-# between leaves runs from a later clock to an earlier one. Synchronizer
-# pairs stay together, and the fabric-domain flops keep their place at the
-# head of group 1's chains.
+# Chains stitched by location step between leaves of the tree at almost
+# every flop, and leaves differ in arrival by up to 200 ps, so at the fast
+# corner about 4,800 scan inputs missed hold. Each chain keeps its flops and
+# its ends at the ports, but takes its flops leaf by leaf: the leaves in a
+# serpentine over their centres, as the chain was stitched, and the flops of
+# a leaf in a serpentine of their own. Only the hops between leaves then see
+# skew. Ordering the leaves by arrival instead made every hop hold-safe, but
+# sent the chains across the macro columns and overflowed M6 (run cts-8).
+# Synchronizer pairs stay together, and the fabric-domain flops keep their
+# place at the head of group 1's chains.
 
 source $::env(WETHERBY_ROOT)/flow/scan.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+set band  20.0
 
 proc clock_arrival {inst} {
     set pin [sta::find_pin "[$inst getName]/CLK"]
@@ -52,6 +56,23 @@ proc scan_out_sink {block index last} {
 }
 
 array unset ::scan_clock_root
+
+# Items {x y arrival payload} in rows of the given height, alternately west
+# to east and east to west
+proc serpentine_order {items band} {
+    set keyed {}
+    foreach item $items {
+        set row [expr {int(floor([lindex $item 1] / $band))}]
+        set along [expr {$row % 2 == 0 ? [lindex $item 0] : -[lindex $item 0]}]
+        lappend keyed [list $row $along $item]
+    }
+    set ordered {}
+    foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+        lappend ordered [lindex $entry 2]
+    }
+    return $ordered
+}
+
 
 # ------------------------------------------------------------------------------
 # Chains as stitched
@@ -107,18 +128,20 @@ dict for {index members} $chains {
         dict lappend leaves $leaf [list $x $y [clock_arrival $inst] $unit]
     }
 
-    # Leaves by mean arrival, latest first, and units by location in each
-    set keyed {}
+    # Leaves in a serpentine over their centres, and units likewise in each
+    set centres {}
     dict for {leaf units} $leaves {
-        set sum 0.0
+        set x 0.0
+        set y 0.0
         foreach unit $units {
-            set sum [expr {$sum + [lindex $unit 2]}]
+            set x [expr {$x + [lindex $unit 0]}]
+            set y [expr {$y + [lindex $unit 1]}]
         }
-        lappend keyed [list [expr {$sum / [llength $units]}] $units]
+        lappend centres [list [expr {$x / [llength $units]}] [expr {$y / [llength $units]}] 0.0 $leaf]
     }
     set order $head
-    foreach entry [lsort -real -decreasing -index 0 $keyed] {
-        foreach unit [lsort -integer -index 1 [lsort -integer -index 0 [lindex $entry 1]]] {
+    foreach centre [serpentine_order $centres [expr {$band * $dbu}]] {
+        foreach unit [serpentine_order [dict get $leaves [lindex $centre 3]] [expr {$band / 4.0 * $dbu}]] {
             lappend order [lindex $unit 3]
         }
     }
