@@ -130,6 +130,16 @@ both corners.
      - not run
      - 0
      - not run
+   * - cts-8
+     - as place-8
+     - clock tree and repair; global route failed (28 gcells over)
+     - 98,693
+     - 14,333
+     - -77.1
+     - -40,316
+     - +22.5 func; -52.0 capture
+     - 28 (global route stopped)
+     - not run
 
 2 Records
 =========
@@ -146,3 +156,4 @@ The records of the runs that decided something follow.
 .. include:: place-7.rst
 .. include:: cts-gates.rst
 .. include:: place-8.rst
+.. include:: cts-8.rst
