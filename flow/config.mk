@@ -46,12 +46,14 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-# The outline follows from the measured cell area, the macro area and the
-# utilization below; flow/floorplan.tcl derives it. WETHERBY_CELL_AREA_UM2
-# fixes the cell area instead of measuring it.
+# The outline follows from the cell area, the macro area and the utilization
+# below; flow/floorplan.tcl derives it. The cell area is fixed at the value
+# measured at RTL freeze (run place-8: 11,480.6 um2 after synthesis and
+# 1,256.3 um2 of scan growth), which gives a core of 284.796 x 237.330 um.
+# Left empty, it is measured from the netlist.
 export WETHERBY_UTILIZATION    = 0.56
 export WETHERBY_ASPECT_RATIO   = 1.2
-export WETHERBY_CELL_AREA_UM2 ?=
+export WETHERBY_CELL_AREA_UM2 ?= 12736.9
 export WETHERBY_MACRO_HALO     = 2.0
 export WETHERBY_CHANNEL_WIDTH  = 20.0
 

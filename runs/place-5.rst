@@ -26,4 +26,4 @@ scheduler's worst group at +5.8 ps, so the spread between placements of this
 RTL is about 60 ps, and the scheduler's candidate logic needs one more
 register stage or a shallower pick to hold its margin.
 
-The placement picture is ``place-5.png``.
+The placement picture of this run was replaced by that of place-8.

@@ -25,3 +25,6 @@ Cells                        87,486    86,272
 Cell area (um²)              13,137    13,021
 Chain lengths (flops)        491-1,945 1,075-1,079
 ============================ ========= =========
+
+The placement picture is ``place-8.png``, made by ``scripts/layout_picture.py``
+from a DEF written from ``3_3_place_gp.odb``.

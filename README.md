@@ -9,18 +9,29 @@ from the receive port to the transmit ports. Software sets up the trees and
 reads counters over AHB-Lite on its own clock. The block is one flat level,
 `wetherby`, in ASAP7 at 1.0 GHz, with `SLOTS` = 32 slots of 2 KB.
 
-![Placement of wetherby, registers coloured by unit](runs/place-5.png)
+![Placement of wetherby, registers coloured by unit](runs/place-8.png)
 
-Placement at run place-5: the four macro columns stand on the south edge,
-with the receive unit (blue) on the west, the slot table (red) in the middle,
-the buffer write path (purple) and scheduler (green) in the channels, and the
-transmit unit (brown) to the east. Grey cells are logic that synthesis no
-longer names by unit.
+Placement at run place-8: the four macro columns stand on the south edge,
+with the receive unit (blue) and channel L's write path (purple) on the
+west, the slot table (red) across the north of the middle, the control
+registers (pink) in the middle, and the transmit unit (brown) in the east
+and reaching into the middle. Grey cells are logic that synthesis no longer
+names by unit.
 
-**Status: not signed off.** The RTL and its testbench are complete and pass.
-The design has been placed, and a first clock tree has been taken to global
-route without timing repair (run cts-trial). It has not been routed in
-detail, streamed or run through a whole sign-off. The RTL is not frozen.
+**Status: not signed off.** The RTL is frozen at the commit "Present each
+transmit port from two output registers in turn": later RTL changes need a
+reason from a report, a review or a failing test. Its bench passes with full
+coverage, it places within 1 ps of setup at the slow corner (run place-8),
+and it has been taken through the clock tree and repair (run cts-8). Global
+routing of that tree overflowed, and the run with the corrected scan order
+(cts-9) had not reached detailed routing when this was written. No GDS has
+been streamed and no whole sign-off run has been made.
+
+The frozen RTL measures 11,481 um² of standard cells after synthesis
+(12,737 um² once every flip-flop is a scan flop) and 25,153 um² of macros.
+At 56% utilization and 1.2:1 this gives a core of 284.796 x 237.330 um and a
+die of 289.116 x 241.650 um, which `flow/config.mk` now fixes. After
+placement the cells cover 13,021 um² (run place-8).
 
 ## Targets and results
 
@@ -31,26 +42,28 @@ on the committed RTL; flow figures from the runs recorded in
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Receive beats per 1,000 cycles, fanout 2 | 1000 | 1000 | bench `test=workload` |
-| First receive beat to first transmit beat | at most 12 cycles | 10 | bench, every run |
+| First receive beat to first transmit beat | at most 12 cycles | 10 | bench, every run that measures it |
 | Throughput at fanouts 1, 3, 4, 8 | min(1, 2/F) | met within one slot of beats per window | bench `test=fanouts`, `test=odd_fanout` |
 | Throughput at fanouts 3 and 4, random lengths | 2/F | 0.6633 and 0.4992 (estimate) | `make model-test`, listed miss |
-| Setup slack at SS, functional, after placement | -50 ps or better | -7.5 ps (one endpoint) | place-6 |
-| Setup and hold, all modes and corners, routed | 0 | not routed; -705 ps setup and -653 ps hold at global route before repair | cts-trial |
-| Placed standard cells | about 50,000 | 85,733 | place-5 |
-| Utilization at the outline | 56% | 56.7% | place-5 |
-| Outline | near 1.2:1 | 284.8 x 237.3 um core | place-5 |
-| Global-route overflow | 0 | 0 | place-5, cts-trial |
-| SLVT share | at most 28% of cells | 5.0% | place-5 |
-| Hold-buffer share | under 8% of cell area | not measured; repair stopped at 11,431 buffers | cts-trial |
+| Coverage of lines and branches | 90% | 100% and 100% | `signoff run --only coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `signoff run --only bench,mutants` |
+| Setup slack at SS, functional, after placement | -50 ps or better | -0.8 ps (3 endpoints) | place-8 |
+| Setup and hold, all modes and corners, routed | 0 | not routed; after the tree -77 ps setup (func, SS) and -52 ps hold (capture, SS) | cts-8 |
+| Placed standard cells | about 50,000 | 86,272; 98,693 after the tree and repair | place-8, cts-8 |
+| Utilization at the outline | 56% | 56.9% | place-8 |
+| Outline | near 1.2:1 | 284.8 x 237.3 um core | place-8 |
+| Global-route overflow | 0 | 0 after placement; 28 gcells after the tree, route stopped | place-8, cts-8 |
+| SLVT share | at most 28% of cells | 4.2% | place-8 |
+| Hold-buffer share | under 8% of cell area | 4.24% (8,345 buffers) | cts-8 |
 | Static IR drop, both workloads | 2.4% | not run | |
-| Scan chains | 16, within 2% | 16 chains of 490 to 1,941 flops, all flush | place-3, `make scan-sim`, listed miss |
-| Shift-edge offset between groups | 2.5 ns within 0.25 ns | group 0 to 1: -174 ps at SS, before repair | cts-trial |
+| Scan chains | 16, within 2% | 1,075 to 1,079 flops (0.4%) | place-8, `make flow-check` |
+| Shift-edge offset between groups | 2.5 ns within 0.25 ns | 2,043 to 2,465 ps, group 0 to 1 at SS; group 3 not reached | cts-8, listed miss |
 | DRC, LVS | clean | not run | |
 
-The placed design is 71% over the planned 50,000 cells. `SLOTS` was set to 32,
+The placed design is 73% over the planned 50,000 cells. `SLOTS` was set to 32,
 the value nearest the plan, after synthesis at 64 slots gave 109,268 cells
-(run place-1). The transmit ports' 576-bit pipeline and skid registers and the
-slot table make up most of the difference.
+(run place-1). The transmit ports' 576-bit queues and output registers and
+the slot table make up most of the difference.
 
 Open items, each with its figure, stand in `signoff/pending`.
 
@@ -73,11 +86,21 @@ placement picture).
 | `make flow-check` | holds the placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
 | `make scan-sim` | flushes all 16 scan chains of the stitched netlist in Icarus |
-| `make cts`, `make route-global` | clock tree and global route (trial stages) |
-| `bash .ci/run` | the landing checks: sign-off's lock, design, bench and mutants, the model tests, the four-state run and the flow through placement |
+| `make cts`, `make route-global`, `make route`, `make finish` | clock tree and repair, global and detailed route, fill and GDS |
+| `make signoff` | the flow to GDS, the whole `signoff run` in both workload variants, and the project's own checks |
+| `make signoff-checks`, `make signoff-checks-negative` | the project's own checks on the final database, and each on a bad input |
+| `make bench-seeds`, `make bench-scan-fill` | every bench run at seeds 1 to 25; the scan-shift power workload |
+| `make group-count` | flip-flops per shift group from a synthesized netlist |
+| `make bumps` | rewrites the IR-drop feed points from the floorplan |
+| `bash .ci/run` | the landing checks: sign-off's lock, design, bench, coverage and mutants, the model tests, the four-state run, the seed sweep and the flow through placement |
 
 The sign-off configuration is `signoff/wetherby.toml`, which includes the
-locked limits `signoff/wetherby.limits.toml`.
+locked limits `signoff/wetherby.limits.toml`, the bump feed points and the
+power workload of the variant (`-D workload=func` or `shift`). Only SIGNOFF
+PASS from the `signoff` command is signed off; the project's own scripts
+measure only what the command does not (utilization, SLVT and hold-buffer
+shares, chain balance, shift-edge offset, clock trees, the scan flush of the
+final netlist and the four-state run).
 
 ## Documents
 
