@@ -93,7 +93,7 @@ The findings are listed below. Testbench runs are named by their plusargs.
      - A copy's owed bit clears when it starts and its active bit stays set
        until its last beat has left the port. A NACK owes a replay only when
        neither is set, so a child never has two copies at once (section 6.3).
-     - test=backpressure, slot-table cycle model
+     - test=backpressure, slot-table model run slot_table_one_chunk
      - Passes (make bench, make model)
    * - R7
      - A chunk whose tree has an empty child mask freed its slot while its
@@ -103,8 +103,9 @@ The findings are listed below. Testbench runs are named by their plusargs.
      - high
      - A writing bit per slot, set at allocation and cleared at the last
        beat's macro write, is part of the free condition (section 6.2).
-     - test=errors, slot-table cycle model
-     - Passes (make bench); the model has no variant without the writing bit
+     - test=errors, slot-table model runs slot_table and slot_table_one_chunk
+     - Passes (make bench, make model); the model has no variant without the
+       writing bit
    * - R8
      - One scan_en port drove every scan enable in the block.
      - At the switch from shift to capture the 2.0 ns budget left about
@@ -146,11 +147,12 @@ The findings are listed below. Testbench runs are named by their plusargs.
        events, and a child that lost its copy never gets it.
      - high, a child loses a good chunk with no error reported
      - A slot is held until its last beat has passed the egress check. A copy
-       stays active until its last beat has left the port, so the beats in the
-       read, crossbar, skid, egress and output stages are part of the free
-       condition (section 6.2).
-     - test=ecc, slot-table cycle model
-     - Passes (make bench); model variant fails as expected
+       stays active until the cycle after the handshake of its last beat, so
+       the beats in the read, macro, crossbar, queue, syndrome and output
+       stages are part of the free condition (section 6.2).
+     - test=ecc, slot-table model runs slot_table_no_pipeline_term and
+       slot_table_no_pipeline_term_damage
+     - Passes (make bench, make model); both variants fail as expected
    * - S2
      - An acknowledge in the cycle in which a replay starts frees a slot that
        is about to be read.
@@ -161,11 +163,16 @@ The findings are listed below. Testbench runs are named by their plusargs.
        slot frees at the same edge. A new chunk takes slot 5 while port 0
        reads it.
      - high, the replay carries another chunk's data under the old header
-     - Copy starts of the current cycle count in the in-flight term of the
-       free condition. A copy's active bit is set at the edge at which its owed
-       bit clears, so the slot is held without a gap (section 6.2).
-     - test=events, slot-table cycle model
-     - Passes (make bench); model variant fails as expected
+     - The start reaches the slot table from the copy-start register a cycle
+       after the hand-out, and that register is a term of the free condition.
+       The active bit is set at the edge at which the owed bit clears, so the
+       slot is held without a gap. A scheduler candidate whose child is
+       acknowledged as it is registered is withdrawn (sections 5 and 6.2).
+     - test=events, slot-table model runs slot_table_no_start_term and
+       slot_table_no_ack_withdraw
+     - Passes (make bench, make model); both variants fail as expected. The
+       bench cases replay_start_register and replay_candidate_withdrawn, with
+       the current cycles, are not yet driven by the bench.
    * - S3
      - Bank conflicts between the transmit ports keep odd fanouts below 2/F.
      - Fanout 3 with a full backlog and chunks alternating 4 and 3 beats sends
@@ -206,9 +213,12 @@ The findings are listed below. Testbench runs are named by their plusargs.
        Applying one per cycle frees slots at half the receive rate, as in R3.
      - high, it undoes the fix of R3
      - Two events are applied per cycle, event 0 before event 1, merged per
-       bit with the other updates of the cycle (sections 6.3 and 7).
-     - test=one_beat, test=events, slot-table cycle model
-     - Passes (make bench, make model)
+       bit with the other updates of the cycle. Validation takes two stages,
+       and an acknowledge being applied is forwarded to the second
+       (sections 6.3 and 7).
+     - test=one_beat, test=events, slot-table model runs slot_table and
+       slot_table_one_chunk, variant slot_table_no_event_forward
+     - Passes (make bench, make model); the variant fails as expected
    * - M1
      - A delayed event can match a later chunk after its slot's generation
        wraps.

@@ -9,8 +9,8 @@ Wetherby-RFE Interface Description
 1 Overview
 ==========
 
-Wetherby-RFE receives chunks of up to one slot (16 beats of 64 bytes at the
-default ``SLOTS`` = 64) on one AXI4-Stream port, stores each chunk in a slot of
+Wetherby-RFE receives chunks of up to one slot (32 beats of 64 bytes at the
+default ``SLOTS`` = 32) on one AXI4-Stream port, stores each chunk in a slot of
 a 64 KB buffer and sends one copy of it to every child of its tree over two
 AXI4-Stream transmit ports. Children return acknowledge and NACK events on a
 64-bit event port. Software configures the trees and reads counters over an
@@ -18,8 +18,13 @@ AHB-Lite slave on ``fabric_clk``. This document gives everything that is seen at
 the ports and registers, and is the reference for the testbench.
 
 Every data port carries 64-bit lanes protected by the (72,64) SEC-DED code of
-section 4. Every input and output is registered inside the block, and every
-ready output is driven from a flip-flop.
+section 4. Every output, including every ready output, is driven from a
+flip-flop, except that each transmit output is selected from two output
+registers by a registered pointer. Every input is registered before use,
+except that rx_tvalid and rx_tlast also reach the rx_tready register through
+one gate level, txN_tready reaches the valid bits and select pointer of the
+transmit output registers, and the AHB address-phase inputs pass the address
+decode.
 
 2 Ports
 =======
@@ -194,17 +199,26 @@ uncorrectable at ingress is stored as received, so egress finds it again.
 5.1 Receive and slot allocation
 -------------------------------
 
-A chunk is accepted only while CONTROL.enable is 1 and a slot is free. When
-either fails, rx_tready stays low before the chunk's first beat. A chunk
+A chunk is accepted only while CONTROL.enable is 1 and a slot is free for it.
+When either fails, rx_tready stays low before the chunk's first beat. A chunk
 that has begun is always received to its end. Each cycle the receive port
-accepts at most one beat. With the default ``SLOTS`` of 64, a slot holds 16
-beats (1 KB).
+accepts at most one beat. With the default ``SLOTS`` of 32, a slot holds 32
+beats (2 KB).
 
-On the first beat the chunk is given the lowest-numbered free slot, the
-slot's generation is incremented (modulo 256, the first allocation after
-reset giving 1), and the tree's child mask in force at that cycle is copied
-to the slot. A chunk is bad when its beat count differs from its length,
-when its length is 0 or above the slot size, or when any lane of any beat is
+rx_tready before a first beat is decided one cycle ahead from the count of
+unallocated slots, which must exceed the first beats accepted and not yet
+allocated, including one that may be accepted in the current cycle. With
+fewer than three slots unallocated, rx_tready can therefore be low before a
+first beat although a slot is free. When every slot is allocated, rx_tready
+rises two cycles after the cycle in which a slot is freed.
+
+A chunk is allocated its slot in the cycle after the handshake of its first
+beat. It is given the lowest-numbered slot that is unallocated in that cycle,
+which includes a slot freed in the cycle of the handshake. The slot's
+generation is incremented (modulo 256, the first allocation after reset
+giving 1), and the tree's child mask in force in that cycle is copied to the
+slot. A chunk is bad when its beat count differs from its length, when its
+length is 0 or above the slot size, or when any lane of any beat is
 uncorrectable at ingress. Beats beyond the slot size are dropped.
 
 5.2 Copies
@@ -229,13 +243,16 @@ any mix of chunk lengths. The first beat of the first copy leaves at most 12
 core cycles after the chunk's first beat is accepted, when both transmit ports
 are idle and ready. The latency counts rising edges from the one at which the
 receive handshake occurs to the one at which the first transmit handshake of
-the chunk occurs.
+the chunk occurs. The design gives 10 cycles (Wetherby-RFE Specification,
+section 3).
 
 5.3 Events
 ----------
 
 An event beat is accepted whenever ev_ready is high, which is every cycle in
-which the core domain is out of reset. Event 0 is applied before event 1 in
+which the core domain is out of reset. Its events are judged against the
+slot state of the first and second cycles after the handshake, and take
+effect at the third rising edge after it. Event 0 is applied before event 1 in
 the same cycle, so the outcome is as if the two were taken one after the
 other. An event is applied only when its slot is allocated and not bad, its
 generation and sequence bits match the chunk in that slot, and its child is
@@ -264,12 +281,15 @@ acknowledge followed by a NACK leaves the child acknowledged and drops the
 NACK. A NACK followed by an acknowledge leaves the child acknowledged. Two
 acknowledges apply the first and drop the second.
 
-A slot is freed, and can be allocated in the next cycle, when all of the
-following hold: its chunk has been fully written, no child is pending or
-owed a copy, and no copy of it is started in that cycle or has a beat
-between the buffer read and the transmit port. A bad chunk frees its slot
-when its copies have been sent, without waiting for events, and events for
-it are dropped.
+A slot is freed when all of the following hold: its chunk has been fully
+written, no child is pending or owed a copy, and no copy of it is under way.
+A copy is under way from the cycle in which it is handed to a transmit port
+until the cycle after the transmit handshake of its last beat. A freed slot
+can be given to a chunk whose first beat is accepted at the end of the cycle
+in which it is freed, or later. A bad chunk frees its slot when its copies
+have been sent, without waiting for events, and events for it are dropped.
+An event that was judged against its chunk before the chunk was marked bad is
+still counted in EV_APPLIED, and a NACK among them owes nothing.
 
 5.4 Errors
 ----------

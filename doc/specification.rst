@@ -64,8 +64,8 @@ any synthesis.
      - Cells
    * - Receive and slot allocation
      - u_receive
-     - Input register and skid, ingress SEC-DED correction, beat count and
-       framing check, allocation request
+     - Input register, ingress SEC-DED correction, beat count and framing
+       check, allocation request
      - 1,800
      - 6,500
    * - Chunk buffer
@@ -87,7 +87,7 @@ any synthesis.
      - 7,500
    * - Transmit
      - u_transmit
-     - Egress SEC-DED correction, output register and skid per port
+     - Egress SEC-DED correction, queue and two output registers per port
      - 3,200
      - 11,000
    * - Repair tracker
@@ -131,49 +131,54 @@ gate, and the gate's test enable is the scan enable of the unit's shift group
 3 Pipeline and latency
 ======================
 
-Without contention for its banks, the first beat of a chunk passes eight
-registers between the receive port and the transmit port. The table lists what
-is loaded at each edge, counted from the edge of the receive handshake, and the
-region of the floorplan (section 11.2) that holds it.
+Without contention for its banks, the first beat of a chunk takes ten clock
+edges from the receive handshake to the transmit output register. The table
+lists what is loaded at each edge, counted from the edge of the receive
+handshake as edge 1, and the region of the floorplan (section 11.2) that
+holds it.
 
-===== ================================================================ ===================
-Cycle Loaded at the edge                                               Region
-===== ================================================================ ===================
-1     Receive input register, with the slot taken from the             West
-      precomputed free slot
-2     Ingress-corrected beat and its write address                     West
-3     Write register at the bank's macro pins                          Channels L and H
-4     Macro write, and the slot's written-beat count                   Macros
-5     Read address at the macro pins, driven by the port's copy        Middle and channels
-      engine from the new count
-6     Crossbar output register                                         Channels L and H
-7     Egress syndrome register                                         East
-8     Corrected beat in the transmit output register                   East
-===== ================================================================ ===================
+==== ============================================================= ===================
+Edge Loaded at the edge                                            Region
+==== ============================================================= ===================
+1    Receive input register (beat, sideband and the registered     West
+     tvalid)
+2    Ingress register with the syndrome, slot, bank and row. The   West, middle
+     slot table allocates the registered candidate slot: its
+     allocated and writing bits, generation, tree, sequence,
+     length and start bank.
+3    Corrected beat in the write register at the bank's macro      Channels L and H,
+     pins. The slot's written-beat count, its pending and owed     middle
+     bits from the tree's child mask, and its order-list entry.
+4    Macro write. The scheduler's candidate register.              Macros, middle
+5    Copy engine, handed the copy, and the copy-start register     Middle
+     towards the slot table
+6    Read address at the macro pins, from the copy engine          Channels L and H
+7    Macro read, and each channel's bank-select register           Macros, channels
+8    Crossbar register                                             Channels L and H
+9    Egress syndrome register                                      East
+10   Corrected beat in the transmit output register                East
+==== ============================================================= ===================
 
 Latency is counted as in Wetherby-RFE Interface Description, section 5.2. The
-edge of the receive handshake loads the register of cycle 1, and the first
-transmit handshake can occur at the edge after the register of cycle 8 is
-loaded, which gives an uncontended latency of 8 cycles. The requirement bounds
-it at 12 cycles. The 4 cycles between are kept for repeater stages that
-placement may call for on the paths from the middle region to the channels and
-from the channels to the east region. A stage that is added is entered in the
-table above.
+edge of the receive handshake loads the register of edge 1, and the first
+transmit handshake can occur at the edge after edge 10, which gives an
+uncontended latency of 10 cycles. One ``make bench`` run on the RTL of this
+revision gives ``FIGURE first_beat_latency_cycles 10`` in each of the ten runs
+that report it (all but test=control and test=fabric_reset). The requirement bounds the latency at 12 cycles.
+The 2 cycles between are kept for repeater stages that placement may call for
+on the paths from the middle region to the channels and from the channels to
+the east region. A stage that is added is entered in the table above.
 
 The macro clock-to-output time is 218 ps in the kit's typical-only Liberty
-view, and 240 ps with the 10% macro derate. Cycle 6 therefore leaves about
-730 ps for the 4:1 crossbar and the wire to the read register in the adjacent
-channel. This is an estimate, because it rests on the typical-only view.
+view, and 240 ps with the 10% macro derate. The cycle that ends at edge 8
+therefore leaves about 730 ps for the 4:1 crossbar and the wire to the
+crossbar register in the adjacent channel. This is an estimate, because it
+rests on the typical-only view.
 
 A copy reads beat k only after beat k has been written, and it can start while
 its chunk is still arriving. Without contention the write buffer of section 4.2
-is empty and adds no cycle.
-
-The RTL adds two stages to the table above. The scheduler registers its copy
-candidates one cycle ahead of the hand-off, and the receive port registers its
-inputs before the allocation logic uses them. The measured first-beat latency
-is 10 cycles in every bench run (``make bench``), within the bound of 12. The
-table is not yet renumbered for these stages.
+is empty and adds no cycle, and the transmit queue of section 5 is empty and
+passes the beat straight to the egress syndrome register.
 
 4 Chunk buffer
 ==============
@@ -239,46 +244,76 @@ between the channels.
 5 Forward scheduler
 ===================
 
-Each transmit port has a copy engine that holds the slot, child, next beat and
-replay flag of the copy whose reads it issues. Copies are offered to the
-engines in this order:
+Each transmit port has a copy engine that holds the slot, child, next beat,
+next bank and replay flag of the copy whose reads it issues, with its own count
+of written beats not yet read and a flag for the end of writing. Copies are
+offered to the engines in this order:
 
-1. Replays. A replay is owed only after a copy of the chunk has ended, so its
-   chunk is fully written.
+1. Replays. The lowest slot that owes a replay is found from the slot state
+   and registered, and in the next cycle it offers its lowest child that is
+   owed a replay. A replay is owed only after a copy of the chunk has ended,
+   so its chunk is fully written.
 2. First copies, in the allocation order of their chunks. The scheduler keeps
    the allocated chunks that still owe first copies in an order list, and the
-   three oldest entries offer their lowest owed children.
+   three oldest entries each offer their three lowest children that are owed
+   a first copy.
 
-A free engine takes the first offered copy whose read stream does not start
-in the bank that the other port reads next, and the first offered copy if
-there is none. A read stream starts in the chunk's start bank and moves one
-bank per cycle, so two streams that start apart never collide. Two streams in
-the same bank with different rows collide in every cycle until one port loses
-a cycle, and at odd fanouts with mixed chunk lengths the copy starts of one
-port kept landing on the other port's stream (Wetherby-RFE Design Review,
-case S3).
+The ten candidates are registered one cycle before they are handed out,
+together with their start bank, written-beat count and end of writing. A
+candidate whose child is handed out, or acknowledged by an event applied in
+that cycle, is withdrawn as it is registered. A copy handed out in the
+previous cycle is masked out of the owed bits until the slot table has taken
+its start.
 
-When both engines are free in the same cycle, they share the oldest chunk if
-it owes two or more copies, and each row is then read once for both ports.
-Otherwise the second port takes a later chunk, preferring one whose stream
-starts in another bank. Copies go to whichever port is free, which spreads the
-copies of one chunk over both ports. An engine is free again in the cycle in
-which its last read is granted, and one-beat copies go out back to back.
+A port is ready for a copy while its engine is idle or on the last beat of its
+copy, and its next register is empty. A ready port takes the first offered
+copy whose read stream does not start in the bank that the other port reads
+next, and the first offered copy if there is none. A read stream starts in the
+chunk's start bank and moves one bank per cycle, so two streams that start
+apart never collide. Two streams in the same bank with different rows collide
+in every cycle until one port loses a cycle, and at odd fanouts with mixed
+chunk lengths the copy starts of one port kept landing on the other port's
+stream (Wetherby-RFE Design Review, case S3).
+
+When both ports are ready in the same cycle, they share the first offered
+chunk if it offers two copies, and each row is then read once for both ports.
+Otherwise the second port takes a later candidate, preferring one whose stream
+starts in another bank. Copies go to whichever port is ready, which spreads the
+copies of one chunk over both ports.
+
+A copy handed out in a cycle is loaded into the copy engine at the end of that
+cycle, or into the engine's next register when the engine's last read has not
+been granted. The next register passes to the engine at the edge of that
+grant, so one-beat copies go out back to back. The start reaches the slot table
+from a register one cycle after the hand-out (section 6.2).
 
 A copy can start before the first beat of its chunk has been written. The
 engine issues the read of beat k only after beat k has been written, and only
 while its port has a credit. Each port has six credits, one for each place a
-beat can wait between the crossbar and the transmit handshake (four skid
-entries, the syndrome register and the output register). A read takes a
-credit when it is issued and returns it at the transmit handshake. A stall on
-txN_tready therefore never drops a beat, and six credits cover the loop from
-issue to return, so a port that is always ready never waits for one.
+beat can wait between the crossbar and the transmit handshake (three queue
+entries, the egress syndrome register and two output registers). A read holds
+a credit from its grant until its beat leaves its output register at the
+transmit handshake. A stall on txN_tready therefore never drops a beat, and
+six credits cover the loop from grant to return, so a port that is always
+ready never waits for one. The queue is passed straight through when it is
+empty. The two output registers are loaded in turn from the syndrome
+register, which moves on whenever the output register next in turn is empty,
+and are presented at the port in turn. txN_tready therefore moves only their
+valid bits and the pointer that selects the presented one.
 
-Beat k is the last beat of the copy when the slot's writing bit is clear and k
-is one less than the written-beat count. txN_terror is set on a beat that has
-an uncorrectable lane at egress, and on the last beat of a chunk whose framing
-bit is set. A copy ends in the cycle after the transmit handshake of its last
-beat.
+Beat k is the last beat of the copy when the engine has seen the end of writing
+and k is the only written beat not yet read. The slot's final beat waits for
+the end of writing, because a chunk that overruns the slot ends only with its
+dropped last beat. The chunk fields (generation, tree, sequence and length) are
+read from the slot table as the beat leaves the syndrome register. txN_terror
+is set on a beat that has an uncorrectable lane at egress, and on the last beat
+of a chunk whose framing bit is set.
+
+The transmit handshake of a last beat is registered, and the copy ends in the
+cycle after the handshake, at the end of which the slot table clears its active
+bit. An uncorrectable lane found at egress is also registered, and marks the
+slot bad in the cycle after the beat leaves the syndrome register, at least one
+cycle before its copy ends.
 
 6 Slot lifecycle
 ================
@@ -313,21 +348,30 @@ replay       8               A copy to the child has started, so its next copy
 
 Every beat between the read and the transmit port carries its slot, its child
 and a last flag. The egress check marks the slot of a beat with an
-uncorrectable lane bad, and the handshake of a last beat ends its copy.
+uncorrectable lane bad, and the handshake of a last beat ends its copy. Both
+reach the slot table through registers (section 5).
 
 6.2 Allocation and free condition
 ---------------------------------
 
 The slot for the next first beat is chosen one cycle ahead. A find-first-free
-runs over the slots that are unallocated or freed in the current cycle and
-registers the lowest as the candidate. At the edge of a first beat's receive
-handshake the candidate's allocated and writing bits are set. One cycle later
-the other fields are loaded from the receive input register. The generation is
-incremented, tree, sequence, length and start bank are stored, and pending and
-owed are loaded from the tree's child mask as the tree table holds it in that
-cycle. Framing, bad, written and replay are cleared. The start bank is the bank
-after the last beat stored by the previous chunk. A chunk whose mask is
-not empty joins the order list.
+runs over the slots that are unallocated or freed in the current cycle, passes
+over the slot that the current cycle allocates, and registers the lowest as the
+candidate. A first beat is taken into the receive input register at the edge
+of its handshake and allocated in the following cycle. At the end of that
+cycle the candidate's allocated and writing bits are set, its generation is
+incremented, tree, sequence, length and start bank are loaded, and framing,
+bad, written and replay are cleared. The tree's child mask is looked up in the
+same cycle and registered. One cycle later pending and owed are loaded from it
+and a chunk whose mask is not empty joins the order list. The writing bit holds
+the slot in between. The start bank is the bank after the last beat stored by
+the previous chunk.
+
+rx_tready before a first beat is set one cycle ahead from a registered count of
+the unallocated slots. The count must exceed the first beats that have been
+taken and are not yet allocated, including one that rx_tready may take in the
+current cycle. The candidate is therefore always an unallocated slot when a
+first beat is allocated, and it is the lowest unallocated slot of that cycle.
 
 A slot is freed in a cycle in which its registered state shows all of the
 following:
@@ -336,47 +380,56 @@ following:
 * No child is pending.
 * No child is owed a copy.
 * No copy of it is active.
+* No copy start of it is on its way from the scheduler.
 * The order list no longer holds it.
 
-A slot freed in a cycle is a candidate at the end of that cycle and can be
-allocated in the next, so the allocate-and-release loop is one cycle long.
+A slot freed in a cycle is a candidate at the end of that cycle, and a first
+beat taken at that edge is allocated to it in the next cycle. When every slot
+is allocated, rx_tready rises two cycles after the cycle in which a slot is
+freed.
 
-The active term carries the two in-flight terms of the second review. A copy
-becomes active at the edge at which its owed bit clears, so a copy that starts
-in the current cycle still holds its slot through the owed bit (Wetherby-RFE
-Design Review, case S2). It stays active until its last beat has left the
-transmit port, so every beat in the read, crossbar, skid, syndrome and output
-stages holds its slot, and an egress error marks the chunk that the beat
-belongs to (case S1). The writing bit keeps a chunk with an empty child mask
-from freeing its slot before its beats are written (finding R7).
+The in-flight terms of the second review are carried as follows. A copy is
+handed out in cycle n and its start reaches the slot table in cycle n+1, where
+the owed bit clears and the active bit is set at the end of the cycle. In cycle
+n the owed bit holds the slot. In cycle n+1 the copy-start register holds it,
+because an acknowledge applied in cycle n may already have cleared the owed bit
+(Wetherby-RFE Design Review, case S2). From then on the active bit holds it
+until the cycle after the handshake of the copy's last beat, so every beat in
+the read, macro, crossbar, queue, syndrome and output stages holds its
+slot, and an egress error marks the chunk that the beat belongs to (case S1).
+The writing bit keeps a chunk with an empty child mask from freeing its slot
+before its beats are written (finding R7).
 
 6.3 Updates within a cycle
 --------------------------
 
-In one cycle the slot table can take one allocation, one field load, one beat
-written with its ingress marks, two egress error marks, two copy starts, two
-copy ends and the two events of one beat. Each update is formed from the
-registered state, and all of them are merged per bit at the end of the cycle,
-so the table has no read-modify-write pipeline. For one slot and child the
-bits are set and cleared as listed below.
+In one cycle the slot table can take one allocation, one mask load, one ingress
+mark, one write commit, two egress error marks, two copy starts, two copy ends
+and the two events of one beat. Starts, ends, egress marks and events arrive
+from registers. Each update is formed from the registered state, and all of
+them are merged per bit at the end of the cycle, so the table has no
+read-modify-write pipeline. For one slot and child the bits are set and cleared
+as listed below.
 
 ======== ========================================= ==========================
 Bit      Set by                                    Cleared by
 ======== ========================================= ==========================
-pending  Field load, for a child in the mask       Acknowledge, bad mark
-owed     Field load, for a child in the mask.      Acknowledge, copy start
+pending  Mask load, for a child in the mask,       Acknowledge, bad mark
+         unless the chunk is marked bad in the
+         same cycle
+owed     Mask load, for a child in the mask.       Acknowledge, copy start
          NACK, when the child is pending and
          neither owed nor active.
 active   Copy start                                Copy end
-replay   Copy start                                Field load
+replay   Copy start                                Allocation
 ======== ========================================= ==========================
 
 A NACK is judged on the registered owed and active bits. A NACK that arrives
 while a copy to the same child is on its way to the port, including the cycle
 in which that copy ends, owes nothing, because that copy answers it. A copy
-that starts in the cycle of its child's acknowledge runs to its end. Because
-owed and active are never set together, a child never has two copies at once
-(finding R6).
+that is handed out in the cycle of its child's acknowledge runs to its end.
+Because owed and active are never set together, a child never has two copies
+at once (finding R6).
 
 6.4 Error and limit cases
 -------------------------
@@ -398,15 +451,17 @@ section 6.2 is reached once the copies owed at that point have been sent.
        is freed.
      - (no slot)
    * - Fewer beats than the length (tlast early)
-     - The framing and bad bits are set when tlast is taken. The writing bit
-       clears at the write of that beat.
+     - The framing and bad bits are set as the tlast beat leaves the ingress
+       register. The writing bit clears when that beat is committed to its
+       bank.
      - Copies end
    * - More beats than the length, within the slot
      - The framing and bad bits are set at the first beat beyond the length.
      - Copies end
    * - More beats than the slot holds
      - Beats beyond the slot are accepted and not written. The framing and
-       bad bits are set, and the writing bit clears when tlast is taken.
+       bad bits are set, and the writing bit clears when the dropped tlast
+       beat reaches the head of the write buffer.
      - Copies end
    * - Length 0 or above the slot size
      - Handled by the beat count as in the rows above.
@@ -415,14 +470,15 @@ section 6.2 is reached once the copies owed at that point have been sent.
      - Corrected and counted at ingress or egress. No slot change.
      - (normal)
    * - Uncorrectable lane at ingress
-     - The beat is stored as received and the bad bit is set.
+     - The beat is stored as received and the bad bit is set as it leaves
+       the ingress register.
      - Copies end
    * - Uncorrectable lane at egress
      - The bad bit is set on the slot carried by the beat, which its active
        copy still holds.
      - Copies end
    * - Tree with an empty child mask
-     - Pending and owed are zero from the field load.
+     - Pending and owed are zero from the mask load.
      - Its last beat is written
    * - Acknowledge
      - The child's pending and owed bits clear. An active copy ends normally.
@@ -440,15 +496,30 @@ events, and events naming it are dropped because no child is pending. Owed
 first copies stay owed, and every child in the mask still receives the chunk
 once. No replay can be owed when a chunk turns bad. A replay is owed only
 after a copy has ended, every copy passes every stored beat through the egress
-check, and the ingress and framing checks are done before the last beat is
-written. A bad chunk is therefore never replayed.
+check, and the ingress and framing marks are made no later than the commit
+of the last beat. A bad chunk is therefore never replayed.
 
 7 Events
 ========
 
-An event beat is taken into the port register in every cycle out of reset. In
-the next cycle both events are validated, and in the cycle after that the
-valid ones are applied with the other updates of that cycle (section 6.3).
+An event beat is taken into the event input register at the edge of its
+handshake, in every cycle out of reset. It is validated in two stages, and the
+valid events are applied by the slot table with the other updates of the third
+cycle (section 6.3). An event therefore changes the slot state at the third
+edge after its handshake. The stages are listed below, by cycle after the edge
+of the handshake.
+
+===== ===================== ===========================================================
+Cycle Stage                 Action
+===== ===================== ===========================================================
+1     Validation, stage 1   Type, slot number, allocated bit, generation and the 12
+                            sequence bits are compared with the slot table of the cycle
+2     Validation, stage 2   The child's pending bit of the cycle is read. An
+                            acknowledge being applied in the cycle is forwarded, and
+                            event 0 is judged before event 1.
+3     Applied               Pending, owed and the scheduler's candidates are updated
+===== ===================== ===========================================================
+
 Events of later beats follow in the order of arrival. Two events per beat are
 needed because one-beat chunks at fanout two return two acknowledges per cycle
 (Wetherby-RFE Design Review, finding R3).
@@ -457,11 +528,25 @@ An event is applied only when its type is acknowledge or NACK, its slot is
 allocated, its generation equals the slot's, its 12 sequence bits equal the
 low 12 bits of the slot's sequence number, and its child is pending.
 Otherwise it is dropped and counted, except type 0, which is ignored. The
-pending bits that validation reads do not yet show the events of the previous
+pending bits that stage 2 reads do not yet show the events of the previous
 beat, which are being applied, so an acknowledge from that beat is forwarded
-to it. Event 0 is validated before event 1, and an acknowledge applied by
-event 0 hides its child from event 1. This gives the outcomes for one slot and
-child that are listed in Wetherby-RFE Interface Description, section 5.3.
+and hides its child. An acknowledge applied by event 0 also hides its child
+from event 1. This gives the outcomes for one slot and child that are listed
+in Wetherby-RFE Interface Description, section 5.3.
+
+The two stages read the slot table in different cycles. A slot is freed only
+with no child pending, and a new chunk's pending bits are loaded one edge after
+its allocated bit is set. An event that stage 1 matches to a chunk therefore
+finds in stage 2 either that chunk's pending bits or none set, and an event of
+an earlier chunk never reaches a later one. An event that passes stage 2 is
+applied and counted even when its chunk is marked bad at the same edge. A NACK
+then owes nothing, because the bad mark has cleared the pending bit.
+
+An acknowledge applied in the cycle in which the scheduler registers its
+candidates withdraws the candidate of that child (section 5). An acknowledge
+applied in the cycle in which a copy is handed out leaves that copy to run to
+its end, and the copy-start term of the free condition holds the slot
+meanwhile (section 6.2).
 
 The generation is sent with every copy and must come back in the event. With
 it, a duplicate event from an earlier use of the slot is dropped even when the
@@ -768,7 +853,7 @@ around the column. The regions of the first floorplan are listed below.
 ============ ================ ========== =====================================================
 Region       x (um)           Width (um) Contents
 ============ ================ ========== =====================================================
-West         0 to 16          16         Receive input register, skid, ingress SEC-DED
+West         0 to 16          16         Receive input register, ingress SEC-DED
 Column A     18 to 51.25      33.25      Low halves of banks 0 and 1, check macro of bank 0
 Channel L    53.25 to 73.25   20         Low-half write registers and write buffer, crossbar
                                          and read registers
@@ -779,8 +864,8 @@ Column C     150.5 to 183.75  33.25      High halves of banks 0 and 1, check mac
 Channel H    185.75 to 205.75 20         High-half write registers and write buffer, crossbar
                                          and read registers
 Column D     207.75 to 241    33.25      High halves of banks 2 and 3, check macro of bank 3
-East         243 to 275       32         Check-bit crossbar, egress SEC-DED, transmit registers
-                                         and skids
+East         243 to 275       32         Check-bit crossbar, egress SEC-DED, transmit queues
+                                         and output registers
 ============ ================ ========== =====================================================
 
 The macros have their pins on one vertical edge, on M4, which is the west edge
@@ -898,12 +983,17 @@ the transmit ports at 10 fF, whose first wire segment is longer. The time left
 inside the block is the period less the budget and the 30 ps setup uncertainty.
 
 =================== =============== ====== ======= ============ =====================================
-Ports               Mode            Period Budget  Left inside  Register at the port
+Ports               Mode            Period Budget  Left inside  First register inside
 =================== =============== ====== ======= ============ =====================================
-rx\_*               func            1.0 ns 400 ps  570 ps       Input register, rx_tready register
-tx0\_*, tx1\_*      func            1.0 ns 500 ps  470 ps       Output register and skid, txN_tready
+rx\_*               func            1.0 ns 400 ps  570 ps       Input register. rx_tvalid and rx_tlast
+                                                                also reach the rx_tready register
+                                                                through one gate level.
+tx0\_*, tx1\_*      func            1.0 ns 500 ps  470 ps       Two output registers, presented in
+                                                                turn through a 2:1 select. txN_tready
+                                                                reaches their valid bits, the select
+                                                                pointer and the copy-end register.
+ev\_*               func            1.0 ns 450 ps  520 ps       Event input register, ev_ready
                                                                 register
-ev\_*               func            1.0 ns 450 ps  520 ps       Event register, ev_ready register
 ahb\_*              func            2.0 ns 900 ps  1,070 ps     Address-phase decode, response
                                                                 registers
 core_rst_n          func            1.0 ns 500 ps  470 ps       Reset port register
@@ -911,14 +1001,21 @@ scan\_*             func            1.0 ns 500 ps  470 ps       First and last f
 Every port          shift, capture  10 ns  2.0 ns  7,970 ps     Register on the group's shift clock
 =================== =============== ====== ======= ============ =====================================
 
-Every port is registered inside the block, and each port register is placed in
-the edge region next to its pin (section 11.2). A functional port path is then
-one wire and at most one buffer, which the 470 ps to 1,070 ps left inside
-covers with the register's own setup or clock-to-output time and the 5% derate.
-The AHB ports have the largest margin, and their address-phase inputs pass the
-register decode before their first register. In test modes the 2.0 ns budget
-counts from the shift clock that times the port, and scan_en reaches only the
-four scan-enable flip-flops, each with a whole 10 ns cycle.
+Every output is driven from a register, except that each transmit output
+passes the 2:1 select of its two output registers, whose select is a
+register. Each port register is placed in the edge region next to its pin
+(section 11.2). Every input is registered before use, with three exceptions.
+rx_tvalid and rx_tlast pass one gate level to the rx_tready register, because
+whether the beat taken now ends its chunk decides whether rx_tready may stay
+high. txN_tready passes the logic of the output registers' valid bits and
+select pointer, because the port must know in the same cycle whether its beat
+has been taken. The AHB address-phase inputs pass the register decode. A
+functional port path is otherwise one wire and at most one buffer, which the
+470 ps to 1,070 ps left inside covers with the register's own setup or
+clock-to-output time and the 5% derate. The AHB ports have the largest margin.
+In test modes the 2.0 ns budget counts from the shift clock that times the
+port, and scan_en reaches only the four scan-enable flip-flops, each with a
+whole 10 ns cycle.
 
 With minimum delays of 0 from the mean clock arrival, a short input path needs
 the register's hold time plus the 10 ps hold uncertainty and the skew of its
@@ -1011,18 +1108,21 @@ cycle count less B.
 -------------------
 
 The ordering and replay rules of the slot table and repair tracker are
-checked in two Murphi models before their RTL is written. The message model
-(``model/messages.m``) covers the copies and events between the engine and
-its children. The slot-table cycle model (``model/slot_table.m``) covers the
-slot table, the copy engines and the read pipeline cycle by cycle. Both are
+checked in two Murphi models. The message model (``model/messages.m``)
+covers the copies and events between the engine and its children, and does
+not depend on the pipeline timing. The slot-table cycle model
+(``model/slot_table.m``) covers the slot table, the receive and allocation
+registers, the scheduler's candidate and copy-start registers, the copy
+engines, the read pipeline and the event validation cycle by cycle, as the
+RTL has them after its timing changes. Both are
 run by ``make model``, which translates each with rumur (4 threads, deadlock
 detection ``stuck``, symmetry reduction off), compiles the verifier with
 ``cc -O2 -mcx16`` and runs it with a time-out of 300 s. The target fails on
 any error, crash or time-out, and on a variant run that does not report its
 expected failure. Both models merge equivalent states themselves after every
-step: the copy engines, ports and events are sorted, the two children are
-swapped where that gives a smaller state, and chunk identities or
-generations are renumbered.
+step: the copy engines and ports are sorted, the two children are swapped
+where that gives a smaller state, and chunk identities or generations are
+renumbered.
 
 Message model
 ~~~~~~~~~~~~~
@@ -1062,134 +1162,207 @@ specification must state the matching bound for the design (below).
 Slot-table cycle model
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The cycle model holds 2 slots, 2 children and 2 ports. Each cycle takes one
-receive beat (with the allocation from the registered free vector on a first
-beat), one macro write from a two-beat write buffer, up to two copy starts,
-up to two copy ends, two events, the transmit ready of each port and an
-uncorrectable lane at each port's egress check. All updates of a cycle read
-the registers as they were at its start and are merged per bit. The merged
-event update is compared in every cycle with the sequential application of
-event 0 and then event 1. Between the read address register and the port, a
-beat passes the read, crossbar, egress and output stages, and carries its
-slot and its copy's generation. A slot is freed when it is written, no child
-is pending (or the chunk is bad), no copy is owed, no copy engine holds it,
-no copy of it starts in the cycle, and no beat of it is in a stage. The
-free vector is registered, so a freed slot can be allocated in the next
-cycle.
+The cycle model holds 2 slots, 2 children and 2 transmit ports, with chunks
+of one beat and one credit per port. It follows the RTL register by register:
+
+- receive: the input register, rx_tready set one cycle ahead from the count
+  of unallocated slots, the allocation of the registered candidate in the
+  cycle after the handshake, the candidate that passes over the slot being
+  allocated, the ingress register with its bad mark, the mask load and
+  order-list entry one cycle after the allocation, the write buffer and the
+  write register at the macro pins;
+- scheduler: the candidate register formed from the owed bits of the
+  previous cycle, less the copies whose start the slot table is taking and
+  the candidates handed out or acknowledged as they are registered, a ready
+  port taking a copy whenever one is offered, the copy engine with its next
+  register, and the copy-start register to the slot table;
+- read pipeline: the read address at the macro pins, the macro output (where
+  the beat takes the data of the buffer row), the crossbar register, the
+  egress syndrome register and the output register, with the registered copy
+  end and egress error mark;
+- events: the event input register, validation stage 1 (allocated and
+  generation), validation stage 2 (pending, with the forward of an
+  acknowledge being applied and event 0 ahead of event 1) and the applied
+  events.
+
+Each cycle the model chooses a first beat at the receive port with any child
+mask, with or without an uncorrectable lane, tready low on a port with a beat
+in its output register, an uncorrectable lane at a port's egress check, which
+port loses its bank when both request a read, whether the write buffer head
+waits while a read is granted, which offered copy each ready port takes, and
+an event beat. A child answers only while it is pending and after a copy to
+it has ended. The slot table merges all updates of a cycle per bit from the
+registered state, and the merged event update is compared in every cycle
+with the sequential application of event 0 and then event 1. A slot is freed
+under the condition of section 6.2.
 
 The model checks the following:
 
-- ownership: every copy engine, beat in flight and buffered write belongs to
-  an allocated slot of its own generation, no slot is reallocated while any
-  of them holds it, and a (slot, child) is never held by both engines;
+- allocation: a first beat is always allocated an unallocated slot, and it
+  is the lowest unallocated slot of that cycle;
+- ownership: every copy in an engine or next register, copy start, beat in
+  flight, copy end, egress mark and buffered or ingress write belongs to an
+  allocated slot of its own generation;
+- copies: no chunk has two copies to one child under way at once;
 - data: every beat at the port carries the data of its copy's chunk, and an
   egress error marks only the chunk that the beat belongs to;
-- order: the merged per-bit event update equals the sequential one;
+- events: an applied event belongs to the chunk it was sent for and finds its
+  child pending (or its chunk bad), and the merged per-bit event update
+  equals the sequential one;
 - drain: from every state between cycles, a cooperative environment (no new
-  chunk, every write at once, tready high, no error, each idle port starting
-  the first owed copy, every delivered copy acknowledged) empties the engine
-  within 24 cycles, and no state is without a successor.
+  chunk, every write at once, tready high, no error, every read granted, each
+  ready port taking the first offered copy, every pending child that has
+  received a copy acknowledging it) empties the engine within 32 cycles, and
+  no state is without a successor.
+
+The model with every freedom at once did not end within five minutes. A
+trial with two chunks, NACKs without limit, two event beats in validation and
+no errors, pairs, bank losses or tready stalls reached 30,907,778 states in
+880 s without the drain check. The model is therefore run in three
+configurations, each of which bounds the environment differently. They are
+set by constants at the head of the model and listed below.
+
+==================== ====== ==================== ============== =======================================
+Run                  Chunks NACKs per child and  Event beats in Other limits
+                            chunk                validation
+==================== ====== ==================== ============== =======================================
+slot_table           2      none                 2              none
+slot_table_one_chunk 1      2, the second only   2              none
+                            while a copy is owed
+                            or under way
+slot_table_replays   2      1                    1              one event per beat, no ingress errors,
+                                                                no bank loss, no tready stall
+==================== ====== ==================== ============== =======================================
+
+"Chunks" is the number of chunks that may be allocated or arriving at once.
+Each run sends an event beat only when one of the two before it was empty.
 
 Results
 ~~~~~~~
 
 The results of one ``make model`` run on a 15-thread machine shared with
-other jobs are listed below. The whole target took 6 min 3 s. The state
-counts and traces of the variant runs change from run to run, because the
-verifier's threads find the first error in a different order.
+other jobs are listed below. The whole target took 7 min 21 s. The state
+counts and traces of the variant runs can change from run to run, because
+the verifier's threads find the first error in a different order.
 
 =================================== ========== ======== ==============================================
 Run                                 States     Time (s) Result
 =================================== ========== ======== ==============================================
-messages                            2,077,873  144      pass
-slot_table                          1,545,866  69       pass
-messages_no_drain                   44,998     0        stale event applied to a later chunk
-messages_no_horizon                 161,223    1        stale event applied to a later chunk
-slot_table_no_start_term            148,907    1        copy engine holds a live slot (invariant)
-slot_table_no_pipeline_term         14,205     0        beat in flight belongs to a live slot (invariant)
-slot_table_no_pipeline_term_damage  26,852     1        egress error marks another chunk
-slot_table_no_start_term_damage     1,875,375  63       egress error marks another chunk
-slot_table_no_start_term_data       749,701    20       copy carries data of another chunk
+messages                            2,077,873  127      pass
+messages_no_drain                   43,546     1        stale event applied to a later chunk
+messages_no_horizon                 64,436     0        stale event applied to a later chunk
+slot_table                          389,647    15       pass
+slot_table_one_chunk                1,232,676  52       pass
+slot_table_replays                  1,967,300  72       pass
+slot_table_no_candidate_skip        76         0        allocation finds no free slot
+slot_table_no_ready_claim           297        0        allocation finds no free slot
+slot_table_no_start_term            6,181      1        beat in flight belongs to a live slot
+slot_table_no_start_term_damage     26,165     1        copy carries data of another chunk
+slot_table_no_pipeline_term         1,774      0        beat in flight belongs to a live slot
+slot_table_no_pipeline_term_damage  1,001,252  16       egress error marks another chunk
+slot_table_no_ack_withdraw          4,205      0        copy engine holds a live slot
+slot_table_no_event_forward         28,601     0        applied event finds no pending child
+slot_table_short_drain              90         0        engine does not drain
 =================================== ========== ======== ==============================================
 
-Each variant run switches off one rule of the design and must fail with the
-message shown. The switches are constants at the head of each model, set in
-a copy of the model by ``make model``.
+Each variant run switches off one rule of the design, or shortens the drain
+bound, and must fail with the message shown. The switches are constants at
+the head of each model, set in a copy of the model by ``make model``. The
+slot-table variants run on the slot_table configuration unless the
+one_chunk configuration is named.
 
 ================================== ========================================================
 Run                                Switches
 ================================== ========================================================
 messages_no_drain                  ENABLE_WAITS_FOR_DRAIN false
 messages_no_horizon                GENERATION_HORIZON false
-slot_table_no_start_term           START_TERM false, DRAIN_CHECK false
+slot_table_no_candidate_skip       CANDIDATE_SKIP false, DRAIN_CHECK false
+slot_table_no_ready_claim          READY_CLAIM false, DRAIN_CHECK false
+slot_table_no_start_term           one_chunk, START_TERM false, DRAIN_CHECK false
+slot_table_no_start_term_damage    as above, and OWNERSHIP_CHECK false
 slot_table_no_pipeline_term        PIPELINE_TERM false, DRAIN_CHECK false
-slot_table_no_pipeline_term_damage PIPELINE_TERM false, DRAIN_CHECK false, OWNERSHIP_CHECK false
-slot_table_no_start_term_damage    START_TERM false, DRAIN_CHECK false, OWNERSHIP_CHECK false
-slot_table_no_start_term_data      as above, and EGRESS_ERRORS false
+slot_table_no_pipeline_term_damage as above, and OWNERSHIP_CHECK false
+slot_table_no_ack_withdraw         one_chunk, ACK_WITHDRAW false, DRAIN_CHECK false
+slot_table_no_event_forward        EVENT_FORWARD false, DRAIN_CHECK false
+slot_table_short_drain             DRAIN_CYCLES 20
 ================================== ========================================================
 
-The traced runs have CANONICAL_FORM false, so that their traces show states
-as the design holds them. Each counterexample is written out as a bench case
-in ``tests/cases/``:
+CANDIDATE_SKIP false lets the candidate be the slot that is being allocated,
+READY_CLAIM false leaves the first beat that rx_tready may take in the
+current cycle out of the count, START_TERM false drops the copy-start term
+from the free condition, and PIPELINE_TERM false ends a copy at the grant of
+its last read instead of the cycle after its handshake. ACK_WITHDRAW false
+keeps a candidate whose child is acknowledged as it is registered, and
+EVENT_FORWARD false stops an acknowledge being applied from hiding its child
+in validation stage 2.
 
-- ``slot_free_pipeline_term.txt``: without the pipeline term, a slot whose
-  last copy has issued its last read is freed while the beat is in the
-  crossbar register, and the beat's egress error marks the next chunk in the
-  slot (a bad chunk, or a good chunk whose last acknowledge arrives then);
-- ``slot_free_start_term.txt``: without the start-cycle term, an
-  acknowledge in the cycle in which port 0 starts a replay frees the slot at
-  the edge that loads the copy engine, and the replay reads the next chunk;
-- ``core_reset_stale_event.txt``: with enable set before the events from
-  before a core reset have drained, an acknowledge of the first chunk before
-  the reset clears the child of the first chunk after it, which has the same
-  slot, generation and sequence;
-- ``generation_wrap_stale_event.txt``: an acknowledge held while its slot is
-  allocated GENERATION_COUNT more times clears a child of a later chunk.
+All traced runs except slot_table_no_start_term_damage have CANONICAL_FORM
+false, so that their traces show states as the design holds them. The
+traces of the two new in-flight cases are written out as bench cases, with
+the cycles that the RTL gives:
 
-The last cycles of the two slot-table traces are shown below, with the
-fields that change (runs slot_table_no_start_term and
-slot_table_no_pipeline_term).
+- ``replay_start_register.txt``: without the copy-start term, an
+  acknowledge applied in the cycle in which a replay is handed out frees the
+  slot in the next cycle, while the copy-start register holds the replay;
+- ``replay_candidate_withdrawn.txt``: without the withdrawal, an acknowledge
+  applied as the replay candidate is registered leaves the candidate to be
+  handed out in the cycle in which the slot is freed.
+
+The cases ``slot_free_pipeline_term.txt``, ``slot_free_start_term.txt``,
+``core_reset_stale_event.txt`` and ``generation_wrap_stale_event.txt`` were
+written from the earlier models, whose cycles did not have the copy-start
+register, the two validation stages or the allocation one edge after the
+handshake. Their stimulus still drives the same hazards, but their cycle
+numbers do not follow the current RTL.
+
+The trace of slot_table_no_start_term is shown below, with the fields that
+change. Cycles are the model's, and each event is named in the cycle in which
+it is at the event port.
 
 .. code-block:: text
 
-   slot_table_no_start_term
-   cycle 8  event 0 NACK (slot 0, child 1)      slots[0].queued[1] true, replay[1] true
-   cycle 9  port 0 starts (slot 0, child 1)     ports[0].busy true, ports[0].slot 0
-            event 0 acknowledge (slot 0, child 1)
-                                                slots[0].allocated false
-            invariant "copy engine holds a live slot" failed
+   cycle 2   chunk A, one beat, child 0 only, taken at the receive port
+   cycle 3   A allocated to slot 0
+   cycle 4   A written; pending and owed of child 0 loaded
+   cycle 6   port 0 handed (slot 0, child 0); copy ends in cycle 13
+   cycle 14  NACK from child 0                 applied in cycle 17, owed set
+   cycle 16  acknowledge from child 0          applied in cycle 19
+   cycle 19  port 1 handed the replay          pending and owed clear at the end
+   cycle 20  copy-start register holds it      slots[0].allocated false at the end,
+             read granted                       ports[1].beat.stage READ
+             invariant "beat in flight belongs to a live slot" failed
 
-   slot_table_no_pipeline_term
-   cycle 3  port 1 issues its last read          ports[1].beats[0].stage READ, slot 0
-   cycle 4  event 0 acknowledge (slot 0, child 1)
-                                                slots[0].allocated false
-                                                ports[1].beats[0].stage CROSSBAR
-            invariant "beat in flight belongs to a live slot" failed
+The trace of slot_table_no_pipeline_term is shorter: chunk A with an
+uncorrectable lane at ingress is allocated slot 0 in cycle 3, so its pending
+bits are loaded clear in cycle 4; port 1 is handed its copy in cycle 6, the
+read is granted in cycle 7 and ends the copy, and slot 0 is freed in cycle 8
+while the beat is in the macro stage.
 
 Decisions
 ~~~~~~~~~
 
 The following rules were decided while writing the models and hold in both.
 
-#. Events are checked against the slot table as registered at the start of
-   the cycle. A NACK that arrives in the cycle in which a copy of the same
-   (slot, child) issues its last read changes nothing, because that copy is
-   still being sent and the child has not yet seen it.
-#. The merged update of one (slot, child) for events 0 and 1 is as follows,
-   where ack0 and nack0 are event 0 on that bit, ack1 and nack1 are event 1
-   on that bit when event 0 is not an acknowledge of it, ack is ack0 or ack1
-   and nack is nack0 or nack1:
-   pending becomes pending and not ack; queued becomes (queued or nack) and
-   not ack and not copy end; replay becomes (replay or (nack and not queued))
-   and not ack and not copy start. All values on the right are registered.
-#. A copy ends, and clears its queued bit, at the issue of its last read.
-   The slot stays held through the read, crossbar, egress, output and skid
-   stages by the pipeline term.
+#. Events are validated in two stages against the registered slot state of
+   two cycles and applied in the third (section 7). A NACK that is applied
+   while a copy of the same (slot, child) is owed or active, including the
+   cycle in which that copy ends, changes nothing, because that copy is
+   still being sent.
+#. The merged update of one (slot, child) for the events of one beat is as
+   follows, where ack is an applied acknowledge in event 0 or 1 and nack an
+   applied NACK: pending becomes pending and not ack; owed becomes (owed or
+   (nack and pending and not owed and not active)) and not ack. All values
+   on the right are registered. Validation drops event 1 after an applied
+   acknowledge of the same child in event 0.
+#. A copy's owed bit clears when the slot table takes its start, one cycle
+   after the hand-out, and its active bit holds the slot from then until the
+   cycle after the handshake of its last beat. The copy-start register holds
+   the slot in the cycle between.
 #. When a chunk is marked bad, its pending bits are cleared, so that its
    events are dropped and its slot frees when its copies end.
 #. A child can only acknowledge or NACK a copy that it has been sent. The
-   cycle model offers an event for a (slot, child) from the end of that
-   child's first copy, which is earlier than a real child can answer.
+   cycle model offers an event for a (slot, child) while the child is
+   pending and after a copy to it has ended.
 #. An event is safe from reuse of its slot only while the slot's generation
    has not come round again. Allocation takes the lowest free slot, so at
    light load slot 0 takes nearly every chunk and its 256 generations can
@@ -1197,8 +1370,8 @@ The following rules were decided while writing the models and hold in both.
    an event at the port by that figure, or the allocation order must spread
    chunks over the slots.
 #. After a core reset, enable stays 0 until software has seen the events
-   from before the reset drain. Both models confirm that the rule is needed:
-   without it, a stale event clears a child of a new chunk.
+   from before the reset drain. The message model confirms that the rule is
+   needed: without it, a stale event clears a child of a new chunk.
 
 Left out
 ~~~~~~~~
@@ -1211,23 +1384,24 @@ number check is present but, with one sequence value, it never tells two
 chunks apart. Trial runs with 2 sequence values or an event channel of 3,
 made before the children were merged by symmetry, did not end within 400 s.
 
-The slot-table model was cut down to stay under five minutes, and leaves
-out the following:
+The slot-table model leaves out the following, besides the limits of each
+configuration given above:
 
-- chunks of more than one beat, so cut-through across beats and the rule
-  that beat k is read only once beat k + 1 is written or the chunk is
-  complete (so that tlast goes with the beat) are not checked; with two-beat
-  chunks a trial run reached about 10 million states in five minutes without
-  ending;
-- more than one beat in flight per port (one credit), because two credits
-  also exceeded five minutes;
-- bank arbitration, which is replaced by a write that waits any number of
-  cycles unless the write buffer is full;
-- stale and dropped events, two events on different slots in one beat, core
-  reset and the control registers;
-- the scheduler's order (replays first, oldest chunk first, the bank-stream
-  rule), which is replaced by a free choice among the eligible copies, so
-  every order that the scheduler can produce is covered.
+- chunks of more than one beat, so cut-through across beats, the engine's
+  count of written beats and the wait of the slot's final beat for the end
+  of writing are not checked;
+- more than one credit per port, so the transmit queue and the second output
+  register never hold a beat;
+- bank identities: arbitration is replaced by a read that may lose its bank
+  when both ports request and a write that may wait while a read is granted,
+  and the write buffer never fills;
+- the scheduler's order (replays first, the order list, the bank-stream rule
+  and the two-cycle search for the replay slot), which is replaced by a free
+  choice among the copies whose owed bit was set in the previous cycle; this
+  includes every order and every hand-out cycle that the RTL can produce;
+- events that are stale when they reach the port, events on two slots in
+  one beat, a NACK and an acknowledge on two children in one beat, core
+  reset, CONTROL.enable, tree table changes and the control registers.
 
 Reference model
 ~~~~~~~~~~~~~~~

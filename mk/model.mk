@@ -48,10 +48,17 @@ endef
 # ------------------------------------------------------------------------------
 # Runs
 # ------------------------------------------------------------------------------
-# The variant runs switch off one rule of the design each and must find its
-# hazard. Readable traces need the canonical form off, and the drain and
-# ownership checks are switched off where a later check is to fail first.
-TRACE := CANONICAL_FORM=false
+# The slot-table model is checked in three configurations, each within the
+# time limit: two chunks without NACKs, one chunk at a time with every
+# freedom and two NACKs per child, and two chunks with one NACK per child and
+# a quiet environment. The variant runs switch off one rule of the design each
+# and must find its hazard. Readable traces need the canonical form off, and
+# the drain and ownership checks are switched off where a later check is to
+# fail first.
+TRACE    := CANONICAL_FORM=false
+ONE      := CHUNK_LIMIT=1 NACK_LIMIT=2
+REPLAYS  := NACK_LIMIT=1 EVENT_BEATS=1 EVENT_PAIRS=false INGRESS_ERRORS=false READ_WAITS=false TREADY_STALLS=false
+NO_DRAIN := DRAIN_CHECK=false
 
 model: model-tools
 	@mkdir -p $(MODEL_DIR)
@@ -60,11 +67,17 @@ model: model-tools
 	$(call model_run,messages_no_drain,messages,ENABLE_WAITS_FOR_DRAIN=false $(TRACE),stale event applied to a later chunk)
 	$(call model_run,messages_no_horizon,messages,GENERATION_HORIZON=false $(TRACE),stale event applied to a later chunk)
 	$(call model_run,slot_table,slot_table,,)
-	$(call model_run,slot_table_no_start_term,slot_table,START_TERM=false DRAIN_CHECK=false $(TRACE),copy engine holds a live slot)
-	$(call model_run,slot_table_no_pipeline_term,slot_table,PIPELINE_TERM=false DRAIN_CHECK=false $(TRACE),beat in flight belongs to a live slot)
-	$(call model_run,slot_table_no_pipeline_term_damage,slot_table,PIPELINE_TERM=false DRAIN_CHECK=false OWNERSHIP_CHECK=false $(TRACE),egress error marks another chunk)
-	$(call model_run,slot_table_no_start_term_damage,slot_table,START_TERM=false DRAIN_CHECK=false OWNERSHIP_CHECK=false,egress error marks another chunk)
-	$(call model_run,slot_table_no_start_term_data,slot_table,START_TERM=false DRAIN_CHECK=false OWNERSHIP_CHECK=false EGRESS_ERRORS=false,copy carries data of another chunk)
+	$(call model_run,slot_table_one_chunk,slot_table,$(ONE),)
+	$(call model_run,slot_table_replays,slot_table,$(REPLAYS),)
+	$(call model_run,slot_table_no_candidate_skip,slot_table,CANDIDATE_SKIP=false $(NO_DRAIN) $(TRACE),allocation finds no free slot)
+	$(call model_run,slot_table_no_ready_claim,slot_table,READY_CLAIM=false $(NO_DRAIN) $(TRACE),allocation finds no free slot)
+	$(call model_run,slot_table_no_start_term,slot_table,$(ONE) START_TERM=false $(NO_DRAIN) $(TRACE),beat in flight belongs to a live slot)
+	$(call model_run,slot_table_no_start_term_damage,slot_table,$(ONE) START_TERM=false $(NO_DRAIN) OWNERSHIP_CHECK=false,copy carries data of another chunk)
+	$(call model_run,slot_table_no_pipeline_term,slot_table,PIPELINE_TERM=false $(NO_DRAIN) $(TRACE),beat in flight belongs to a live slot)
+	$(call model_run,slot_table_no_pipeline_term_damage,slot_table,PIPELINE_TERM=false $(NO_DRAIN) OWNERSHIP_CHECK=false $(TRACE),egress error marks another chunk)
+	$(call model_run,slot_table_no_ack_withdraw,slot_table,$(ONE) ACK_WITHDRAW=false $(NO_DRAIN) $(TRACE),copy engine holds a live slot)
+	$(call model_run,slot_table_no_event_forward,slot_table,EVENT_FORWARD=false $(NO_DRAIN) $(TRACE),applied event finds no pending child)
+	$(call model_run,slot_table_short_drain,slot_table,DRAIN_CYCLES=20,engine does not drain)
 
 # rumur is a Debian package; it is installed here when missing.
 model-tools:
