@@ -38,9 +38,13 @@ The buffer holds 1,024 beats of 64 bytes, divided into ``SLOTS`` slots.
 ``SLOTS`` is a parameter of the top module and takes the values 32, 64 and 128.
 It was 64 for the first synthesis, which gave 109,268 cells (run place-1), and
 is set to 32, the value that brings the placed cell count nearest 50,000. At
-32 slots the placed design holds 89,209 cells (run place-3), so it remains
-above the planned size. The RTL freeze has not been declared, so the outline
-is not fixed yet.
+32 slots the placed design holds 86,272 cells (run place-8), so it remains
+above the planned size.
+
+The RTL is frozen at the commit "Present each transmit port from two output
+registers in turn", whose placement is run place-8. A later change to the RTL
+needs a reason from a report, a review or a failing test. The outline is
+fixed from the frozen RTL's area (section 11.1).
 
 Ports, formats, registers and the outcome of every request seen at the ports
 are given in Wetherby-RFE Interface Description, sections 2 to 7, and are not
@@ -125,8 +129,8 @@ SRAMs, clock gates, clock muxes and synchronizers are instantiated only through
 the wrappers wetherby_sram_data, wetherby_sram_check, wetherby_clock_gate,
 wetherby_clock_mux, wetherby_clock_buffer and wetherby_sync. The clock mux is a
 kit AO22 cell with an inverter on its select. Every unit has at least one clock
-gate, and the gate's test enable is the scan enable of the unit's shift group
-(section 8.4).
+gate, and a gate's test enable is the scan enable of the shift group whose
+clock it gates (section 8.4).
 
 3 Pipeline and latency
 ======================
@@ -602,6 +606,15 @@ In capture a functional path from one group to the next (0 to 1, 1 to 2, 2 to 3
 and 3 to 0) has 2.5 ns, and a path in the other direction has 7.5 ns. Hold
 between groups has at least 2.5 ns from the stagger.
 
+Some registers are clocked with a neighbouring group's clock so that the groups
+are of equal size (section 10). They add functional paths between group trees,
+among them the group 1 bits of channel H's write data register to the macros
+on group 2's clock, the group 2 bits of the transmit queue to the group 3
+syndrome register, and the group 0 chunk fields to the transmit and repair
+units. In functional mode these are core_clk paths between two trees and see
+the whole skew between them, so the trees must be balanced at these
+registers as well as overall.
+
 8.3 Shift clock divider
 -----------------------
 
@@ -689,11 +702,12 @@ entry.
 Both resets are synchronous and active low. core_rst_n is sampled by a port
 register on group 1's clock and reaches each group through two pipeline stages
 on that group's clock. The core domain enters and leaves reset three cycles
-after the port, and the pipeline lets the reset reach about 3,400 flip-flops
-per group (estimate) within one cycle per stage while the port meets its 500 ps
-budget. Group 1's reset is core_in_reset, which the control block uses and
-which reaches the fabric domain through a synchronizer. ahb_hresetn resets the
-fabric-domain registers directly.
+after the port, and the pipeline lets the reset reach the flip-flops of each
+group (about 4,300, section 10) within one cycle per stage while the port
+meets its 500 ps budget. A register clocked with a group's clock takes that
+group's reset. Group 1's reset is core_in_reset, which the control block uses
+and which reaches the fabric domain through a synchronizer. ahb_hresetn resets
+the fabric-domain registers directly.
 
 rx_tready, ev_ready and both txN_tvalid come from flip-flops that the core
 reset clears. No core port accepts or offers a transfer while the logic behind
@@ -799,22 +813,95 @@ scan_in[4g+k] to scan_out[4g+k]. A group's flip-flops are those on its clock,
 including the fabric-domain registers in group 1, and no chain crosses a group.
 The groups hold equal numbers of scan flip-flops within 0.5%, and the four
 chains of a group differ by at most one flip-flop. All 16 chains are then well
-within the required 2% of each other. With the planning estimate of 13,550
-flip-flops, a chain is about 850 flip-flops long and a load takes about 8.5 us
-at 100 MHz.
+within the required 2% of each other. With the 17,229 scan flip-flops of the
+flow's synthesized netlist (table below), a chain is about 1,077 flip-flops
+long and a load takes about 10.8 us at 100 MHz.
 
 No chain ends on the first stage of a synchronizer (stage1_q of wetherby_sync).
 In functional mode scan_out follows the last flip-flop of its chain, and a
 first stage would carry a metastable value off the block.
 
-The RTL assigns each flip-flop to a group through its clock. The groups are
-contiguous regions from west to east: group 0 holds the receive unit and
-channel L, group 1 the middle region, group 2 channel H and group 3 the
-transmit unit. By the planning estimates of section 2 this split gives about
-3,850, 4,450, 2,050 and 3,200 flip-flops, which is not balanced. The boundaries
-between groups are therefore moved inside channel L, the middle region and
-channel H, by bit slice or register group, until the synthesized counts agree
-within 0.5%.
+The RTL assigns each flip-flop to a group through its clock. The groups follow
+the regions of section 11.2 from west to east. Split at the region boundaries
+(receive and channel L, middle, channel H, east), the generic synthesis below
+gives 3,259, 4,225, 1,967 and 7,778 flip-flops, a spread of 135% of the mean
+(``make group-count`` on the RTL with no register moved). Each boundary
+is therefore moved by register groups and bit slices until the counts agree
+within 0.5%. The groups and their flip-flops at ``SLOTS`` = 32 are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 50 10 10
+
+   * - Group
+     - Regions
+     - Registers
+     - Generic
+     - Flow
+   * - 0
+     - West, channel L, part of the middle
+     - Receive unit. Channel L's write buffer entries, head select, write data,
+       bank pin and crossbar registers and bank select. The chunk fields
+       (generation, start bank, sequence number, tree, length) of slots 0 to
+       28.
+     - 4,303
+     - 4,303
+   * - 1
+     - Middle, part of channel H
+     - Slot table except the chunk fields of group 0. Scheduler, copy engines
+       and read pipeline. Write buffer control. Repair tracker. Control
+       registers, including the fabric-domain registers. Core reset port
+       register. Channel H's write buffer entries and head select, and bits 0
+       to 165 of its write data register.
+     - 4,310
+     - 4,308
+   * - 2
+     - Channel H, west part of the east
+     - Bits 166 to 319 of channel H's write data register, its bank pin and
+       crossbar registers and bank select. The data and check bits of every
+       transmit queue entry, the queue write pointers and the transmit credit
+       counters.
+     - 4,306
+     - 4,306
+   * - 3
+     - East
+     - Tags, syndromes and parity bits of the transmit queue entries, queue
+       read pointers and counts. Syndrome, output and skid registers. Copy end
+       and egress error registers.
+     - 4,312
+     - 4,312
+   * - Spread
+     -
+     - (max − min) / mean
+     - 0.21%
+     - 0.21%
+
+Each group also holds the two stages of its core reset pipeline. The generic
+column is ``make group-count``, which synthesizes the RTL with Yosys
+(``synth -flatten``, generic cells) and traces each flip-flop's clock through
+clock gates, buffers and inverters to its group's root mux. The flow column is
+the same script on the netlist of ``make synth``
+(``make group-count GROUP_NETLIST=<results>/1_2_yosys.v``). The two differ by
+two fabric-domain flip-flops of group 1 (106 and 104), which the flow's
+synthesis removes. The script fails on a clock it cannot trace to a root mux
+(``make group-count-negative``).
+
+Two localparams of the top module set the fine step at the boundaries between
+groups 0 and 1 and between groups 1 and 2. ``LOW_SLOTS`` (29) is the number of
+slots whose chunk fields are in group 0, in steps of 36 flip-flops.
+``HIGH_SPLIT`` (166) is the number of bits of channel H's write data register
+in group 1, in steps of one. The boundary between groups 2 and 3 lies at the
+field boundary of the transmit queue entries (``WRITE_WIDTH`` of
+wetherby_skid_buffer). The values are set for ``SLOTS`` = 32 and are set again
+from the counts after any change to the RTL or to ``SLOTS``.
+
+Each group is a contiguous region only if placement keeps the moved registers
+at the side of their region that faces their group. The chunk fields of group
+0 must lie at the west side of the middle region, channel H's write buffer and
+the group 1 bits of its write data register at the east side of the middle
+region or the west side of channel H, and the group 2 bits of the transmit
+queues west of the group 3 registers. The floorplan does not constrain this.
 
 A scan shift simulation of the final netlist flushes every chain, including a
 shift, capture and shift sequence.
@@ -831,15 +918,22 @@ and the standard cells fill 56% of it. With A the core area,
    A = (25,150 um² + cell area) / 0.56, width = sqrt(1.2 A), height = A / width.
 
 The macro area is exact (8 × 33.25 × 84 + 4 × 16.72 × 42 = 25,153 um²). The
-cell area is measured on the placed design, and the outline is fixed from it at
-RTL freeze. The outline for the planning estimates of cell area is given below.
+cell area is the synthesized area with every flip-flop counted as its scan
+flop, and the outline was fixed from it at RTL freeze. The table gives the
+planning estimates and the frozen outline.
 
 ============================= ================ ============ ====================
 Case                          Cell area (um²)  Core (um²)   Width × height (um)
 ============================= ================ ============ ====================
 SLOTS = 64, first floorplan   10,000           62,770       275 × 229
 SLOTS = 128                   15,500           72,590       295 × 246
+SLOTS = 32, RTL freeze        12,737           67,591       284.796 × 237.330
 ============================= ================ ============ ====================
+
+The frozen cell area is 11,480.6 um² from synthesis and 1,256.3 um² of scan
+growth (run place-8). The die adds 2.16 um on each side, 289.116 × 241.650
+um. After placement the standard cells cover 13,021 um² and utilization is
+56.9% (run place-8).
 
 11.2 Regions and macros
 -----------------------
