@@ -75,27 +75,55 @@ proc serpentine_order {items band} {
 
 
 # ------------------------------------------------------------------------------
-# Chains as stitched
+# Chains as they stand
 # ------------------------------------------------------------------------------
-set chains [dict create]
-set description [open $::env(RESULTS_DIR)/scan_chains.txt r]
-while {[gets $description line] >= 0} {
-    if {[string match "#*" $line] || [string trim $line] eq ""} {
-        continue
+# Traced from each scan_in port through buffers to the scan inputs, so that
+# a rerun of this stage starts from the stitched netlist whatever the
+# description file holds.
+proc scan_loads {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+            lappend found $inst
+        } elseif {[string match BUF* $master]} {
+            lappend found {*}[scan_loads [[$inst findITerm Y] getNet]]
+        }
     }
-    # Names keep the netlist's escaped brackets, so the line is not a list
-    if {![regexp {^(\d+) (\d+) (\S+)$} $line -> index position name]} {
-        error "scan_reorder: unparsed line '$line'"
-    }
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        error "scan_reorder: no instance $name"
-    }
-    dict lappend chains $index $inst
+    return $found
 }
-close $description
-if {[dict size $chains] != 16} {
-    error "scan_reorder: [dict size $chains] chains in scan_chains.txt, 16 expected"
+
+set chains [dict create]
+for {set index 0} {$index < 16} {incr index} {
+    set port [$block findBTerm "scan_in\[$index\]"]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        error "scan_reorder: no net on scan_in\[$index\]"
+    }
+    set net [$port getNet]
+    set members {}
+    while {1} {
+        set next [scan_loads $net]
+        if {[llength $next] == 0} {
+            break
+        }
+        if {[llength $next] > 1} {
+            error "scan_reorder: chain $index forks after [llength $members] flops"
+        }
+        set flop [lindex $next 0]
+        lappend members $flop
+        if {[llength $members] > 20000} {
+            error "scan_reorder: chain $index does not end"
+        }
+        set net [[$flop findITerm QN] getNet]
+    }
+    if {[llength $members] == 0} {
+        error "scan_reorder: chain $index has no flop"
+    }
+    dict set chains $index $members
 }
 
 # ------------------------------------------------------------------------------
