@@ -140,6 +140,16 @@ both corners.
      - +22.5 func; -52.0 capture
      - 28 (global route stopped)
      - not run
+   * - cts-9
+     - as place-8
+     - clock tree and repair (hold repair stopped at its bound)
+     - 100,290
+     - 14,449
+     - -298.8
+     - -542
+     - -52.0 capture SS; -42.5 FF
+     - not read yet
+     - not run
 
 2 Records
 =========
@@ -157,3 +167,4 @@ The records of the runs that decided something follow.
 .. include:: cts-gates.rst
 .. include:: place-8.rst
 .. include:: cts-8.rst
+.. include:: cts-9.rst

@@ -1,0 +1,56 @@
+cts-9: the tree again, with each chain kept local
+-------------------------------------------------
+
+The placement of place-8 was taken through the tree again by ``make cts``
+with the scan chains regrouped by clock leaf but kept local
+(``flow/scan_reorder.tcl``), the shift buffer clone undone
+(``flow/shift_buffer_clones.tcl``) and the same bounded repair. The chains
+kept 1,075 to 1,079 flops and now step between 148 to 241 leaves each.
+Synthesis had to be run again after the stage files were lost to a clean
+rebuild that was stopped, and it reproduced 84,115 cells.
+
+Setup repair (100 iterations, flow constraints) took the slow-corner WNS
+from -365.3 ps to -20.0 ps, with 80 endpoints failing. Hold repair found 7,415
+failing endpoints and stopped at its bound::
+
+        final |       1 |    9998 |            0 |    +1.9% | -42.562 | -1560.500 | u_receive.count_corrected[3]$_SDFF_PP0_/SI
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+Figures from ``make cts`` (one session a corner and mode, placement
+parasitics), in ps:
+
+================ ============ ============ ============ ============
+Mode and corner  Setup WNS    Setup fails  Hold WNS     Hold fails
+================ ============ ============ ============ ============
+func, slow       -298.8       25           -33.5        10
+func, fast       +54.2        0            -42.5        109
+capture, slow    -250.1       1            -52.0        42
+capture, fast    +76.3        0            -42.5        254
+shift, slow      +1,346.4     0            -33.5        39
+shift, fast      +1,885.9     0            -42.5        251
+================ ============ ============ ============ ============
+
+The worst functional setup path runs from scan_in[4] to the scan input of a
+fabric-domain register that leads chain 4, under the 1.0 ns crossing bound,
+which the flow's constraints leave out and repair therefore did not see;
+the others (-20 ps and better) lie in the transmit queues and the crossbar
+to the syndrome registers. The design has 100,290 cells of 14,449 um², of
+which 3,869 clock-tree cells (666 um²) and 9,998 hold buffers (729 um²,
+5.05% of cell area).
+
+Every group now reaches its shift clock. The shift-edge offsets at the
+flops, against 2,250 to 2,750 ps:
+
+============== ================== ==================
+Groups         Slow corner (ps)   Fast corner (ps)
+============== ================== ==================
+0 to 1         2,043 to 2,465     2,255 to 2,496
+1 to 2         2,382 to 2,769     2,425 to 2,656
+2 to 3         2,230 to 2,543     2,364 to 2,570
+3 to 0         2,604 to 2,958     2,510 to 2,725
+============== ================== ==================
+
+The misses follow from the skew inside each group (94 to 172 ps at the slow
+corner) and from the spread of the group means, which the tree balances for
+core_clk but not between shift clocks.
