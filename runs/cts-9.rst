@@ -54,3 +54,11 @@ Groups         Slow corner (ps)   Fast corner (ps)
 The misses follow from the skew inside each group (94 to 172 ps at the slow
 corner) and from the spread of the group means, which the tree balances for
 core_clk but not between shift clocks.
+
+The project's own checks, run on this tree's database (``make
+check-job-chains check-job-area CHECK_ODB=.../4_cts.odb``)::
+
+    check utilization PASS 59.01% (cells 14449, taps 282, macros 25153 of 67591 um2 core), target 56% -1/+6
+    check slvt-share PASS 4.56% (4577 of 100290 cells), limit 28%
+    check hold-buffer-share PASS 5.05% (9998 buffers, 729.0 of 14448.9 um2), limit 8%
+    check scan-chains PASS 16 chains of 1075 to 1079 flops, spread 0.37% (max-min)/max, limit 2%; ...

@@ -22,10 +22,10 @@ names by unit.
 transmit port from two output registers in turn": later RTL changes need a
 reason from a report, a review or a failing test. Its bench passes with full
 coverage, it places within 1 ps of setup at the slow corner (run place-8),
-and it has been taken through the clock tree and repair (run cts-8). Global
-routing of that tree overflowed, and the run with the corrected scan order
-(cts-9) had not reached detailed routing when this was written. No GDS has
-been streamed and no whole sign-off run has been made.
+and it has been taken through the clock tree and repair (runs cts-8 and
+cts-9). Global routing of the first tree overflowed; that of the second
+(cts-9) had not finished when this was written. No GDS has been streamed and
+no whole sign-off run has been made.
 
 The frozen RTL measures 11,481 um² of standard cells after synthesis
 (12,737 um² once every flip-flop is a scan flop) and 25,153 um² of macros.
@@ -48,16 +48,16 @@ on the committed RTL; flow figures from the runs recorded in
 | Coverage of lines and branches | 90% | 100% and 100% | `signoff run --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `signoff run --only bench,mutants` |
 | Setup slack at SS, functional, after placement | -50 ps or better | -0.8 ps (3 endpoints) | place-8 |
-| Setup and hold, all modes and corners, routed | 0 | not routed; after the tree -77 ps setup (func, SS) and -52 ps hold (capture, SS) | cts-8 |
-| Placed standard cells | about 50,000 | 86,272; 98,693 after the tree and repair | place-8, cts-8 |
-| Utilization at the outline | 56% | 56.9% | place-8 |
+| Setup and hold, all modes and corners, routed | 0 | not routed; after the tree and repair -299 ps setup (func, SS, scan_in to a fabric scan input; -20 ps elsewhere) and -52 ps hold (capture, SS) | cts-9 |
+| Placed standard cells | about 50,000 | 86,272; 100,290 after the tree and repair | place-8, cts-9 |
+| Utilization at the outline | 56% | 56.9% placed, 59.0% after the tree | place-8, cts-9 |
 | Outline | near 1.2:1 | 284.8 x 237.3 um core | place-8 |
-| Global-route overflow | 0 | 0 after placement; 28 gcells after the tree, route stopped | place-8, cts-8 |
-| SLVT share | at most 28% of cells | 4.2% | place-8 |
-| Hold-buffer share | under 8% of cell area | 4.24% (8,345 buffers) | cts-8 |
+| Global-route overflow | 0 | 0 after placement; 28 gcells after the first tree, route stopped | place-8, cts-8 |
+| SLVT share | at most 28% of cells | 4.2% placed, 4.56% after the tree | place-8, cts-9 |
+| Hold-buffer share | under 8% of cell area | 5.05% (9,998 buffers; repair stopped at its bound) | cts-9 |
 | Static IR drop, both workloads | 2.4% | not run | |
-| Scan chains | 16, within 2% | 1,075 to 1,079 flops (0.4%) | place-8, `make flow-check` |
-| Shift-edge offset between groups | 2.5 ns within 0.25 ns | 2,043 to 2,465 ps, group 0 to 1 at SS; group 3 not reached | cts-8, listed miss |
+| Scan chains | 16, within 2% | 1,075 to 1,079 flops (0.37%) | place-8, cts-9, `make flow-check` |
+| Shift-edge offset between groups | 2.5 ns within 0.25 ns | 2,043 to 2,958 ps at SS over the four pairs | cts-9, listed miss |
 | DRC, LVS | clean | not run | |
 
 The placed design is 73% over the planned 50,000 cells. `SLOTS` was set to 32,
