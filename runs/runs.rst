@@ -9,13 +9,16 @@ Wetherby-RFE Runs
 1 Run table
 ===========
 
-Every flow run that decided something is listed below, failed ones too. Timing
-is the functional mode at the slow corner (SS, 0.63 V, 100 C) with 5% derates,
-30 ps setup uncertainty and ideal clocks, from ``flow/report_place.tcl``.
-Overflow is the global router's estimate on the placed design. No run has
-reached detailed routing, so there are no DRC figures yet. The cts-trial row
-is timed with global-route parasitics, and its hold figure is the worst of
-both corners.
+Every flow run that decided something is listed below, failed ones too. For
+placement runs, timing is the functional mode at the slow corner (SS, 0.63 V,
+100 C) with 5% derates, 30 ps setup uncertainty and ideal clocks, from
+``flow/report_place.tcl``. The cts-trial row is timed with global-route
+parasitics, and its hold figure is the worst of both corners. The cts-gates,
+cts-8 and cts-9 rows are timed after the tree with placement parasitics, one
+session a corner and mode; their setup figures are functional mode at the
+slow corner and their hold figures the worst listed. Overflow is the global
+router's. No run has reached detailed routing, so there are no DRC figures
+yet.
 
 .. list-table::
    :header-rows: 1
