@@ -65,7 +65,27 @@ the value nearest the plan, after synthesis at 64 slots gave 109,268 cells
 (run place-1). The transmit ports' 576-bit queues and output registers and
 the slot table make up most of the difference.
 
-Open items, each with its figure, stand in `signoff/pending`.
+Open items, each with its figure, stand in `signoff/pending`. Weaknesses that
+no check fails on yet:
+
+- The shift groups are balanced by moving register arrays to a neighbouring
+  group's clock, and the placer puts some of them outside their group's
+  region (the group 0 chunk fields sit in channel H), so the groups are not
+  contiguous regions. Nothing in the floorplan holds them there.
+- At RTL no port belongs to shift group 2, so the bench cannot see a fault in
+  shift_clk2 alone. No gate-level simulation (the sign-off's gatesim) has run
+  yet, so the scan-fill workload and the test-mode captures are untried on a
+  stitched netlist.
+- When a tree-table write meets an allocation, the bench accepts either slot
+  that the two masks allow. The three-removal and core-reset coverage tests
+  are timed sweeps that an RTL pipeline change could move out of their
+  windows; the coverage check would then show it.
+- The slot-table model runs in three bounded configurations and leaves out
+  multi-beat chunks, more than one credit a port, bank identities and stale
+  events at the port. Its counterexample cases in `tests/cases/` are not
+  driven by the bench.
+- The comment on PORT_CREDITS in `rtl/wetherby_pkg.sv` still names a skid
+  register, which the two output registers replaced.
 
 ## Use
 
