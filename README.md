@@ -69,9 +69,10 @@ Open items, each with its figure, stand in `signoff/pending`. Weaknesses that
 no check fails on yet:
 
 - The shift groups are balanced by moving register arrays to a neighbouring
-  group's clock, and the placer puts some of them outside their group's
-  region (the group 0 chunk fields sit in channel H), so the groups are not
-  contiguous regions. Nothing in the floorplan holds them there.
+  group's clock, and in a trial placement of that RTL the placer put some of
+  them outside their group's region (the group 0 chunk fields in channel H),
+  so the groups are not contiguous regions. Nothing in the floorplan holds
+  them there, and place-8 has not been measured for it.
 - At RTL no port belongs to shift group 2, so the bench cannot see a fault in
   shift_clk2 alone. No gate-level simulation (the sign-off's gatesim) has run
   yet, so the scan-fill workload and the test-mode captures are untried on a
