@@ -62,3 +62,16 @@ check-job-chains check-job-area CHECK_ODB=.../4_cts.odb``)::
     check slvt-share PASS 4.56% (4577 of 100290 cells), limit 28%
     check hold-buffer-share PASS 5.05% (9998 buffers, 729.0 of 14448.9 um2), limit 8%
     check scan-chains PASS 16 chains of 1075 to 1079 flops, spread 0.37% (max-min)/max, limit 2%; ...
+
+Global route of this tree (``make route-global FLOW_CORES=12``) converged.
+Overflow fell from 1,518 gcells at iteration 5 through 729, 150 and 16 to
+none after iteration 22, all of it horizontal over macro columns C and D and
+channel H::
+
+    M6             1222681        315360           25.79%             0 /  0 /  0
+    Total          7663655       2499122           32.61%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1692934 um
+
+Wirelength is 1,693 mm, against 1,418 mm at place-8. The flow's repair after
+global route was still running at landing, so there are no timing figures
+with global-route parasitics for this run yet.

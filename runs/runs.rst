@@ -145,13 +145,13 @@ yet.
      - not run
    * - cts-9
      - as place-8
-     - clock tree and repair (hold repair stopped at its bound)
+     - clock tree and repair (hold repair stopped at its bound); global route
      - 100,290
      - 14,449
      - -298.8
      - -542
      - -52.0 capture SS; -42.5 FF
-     - not read yet
+     - 0 (global route)
      - not run
 
 2 Records

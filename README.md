@@ -24,7 +24,8 @@ reason from a report, a review or a failing test. Its bench passes with full
 coverage, it places within 1 ps of setup at the slow corner (run place-8),
 and it has been taken through the clock tree and repair (runs cts-8 and
 cts-9). Global routing of the first tree overflowed; that of the second
-(cts-9) had not finished when this was written. No GDS has been streamed and
+(cts-9) converged with no overflow, and its repair had not finished when
+this was written. No GDS has been streamed and
 no whole sign-off run has been made.
 
 The frozen RTL measures 11,481 um² of standard cells after synthesis
@@ -52,7 +53,7 @@ on the committed RTL; flow figures from the runs recorded in
 | Placed standard cells | about 50,000 | 86,272; 100,290 after the tree and repair | place-8, cts-9 |
 | Utilization at the outline | 56% | 56.9% placed, 59.0% after the tree | place-8, cts-9 |
 | Outline | near 1.2:1 | 284.8 x 237.3 um core | place-8 |
-| Global-route overflow | 0 | 0 after placement; 28 gcells after the first tree, route stopped | place-8, cts-8 |
+| Global-route overflow | 0 | 0 after placement; 28 gcells after the first tree (route stopped), 0 after the second | place-8, cts-8, cts-9 |
 | SLVT share | at most 28% of cells | 4.2% placed, 4.56% after the tree | place-8, cts-9 |
 | Hold-buffer share | under 8% of cell area | 5.05% (9,998 buffers; repair stopped at its bound) | cts-9 |
 | Static IR drop, both workloads | 2.4% | not run | |
