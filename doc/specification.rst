@@ -1392,8 +1392,9 @@ in validation stage 2.
 
 All traced runs except slot_table_no_start_term_damage have CANONICAL_FORM
 false, so that their traces show states as the design holds them. The
-traces of the two new in-flight cases are written out as bench cases, with
-the cycles that the RTL gives:
+traces of the two new in-flight cases are written out as cases, with the
+cycles that the RTL gives, and the bench's run test=events drives both and
+checks their outcome:
 
 - ``replay_start_register.txt``: without the copy-start term, an
   acknowledge applied in the cycle in which a replay is handed out frees the

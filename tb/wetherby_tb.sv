@@ -2239,6 +2239,157 @@ module wetherby_tb;
     wait_events_sent();
   endtask
 
+  // A one-beat chunk A of tree 7 (child 0 alone) takes the only free slot,
+  // with every other slot held. A NACK and an acknowledge from child 0 are
+  // placed at the given cycles after A's receive handshake, and chunk B is
+  // offered from its own cycle on, so that it can only take A's slot. The
+  // offsets are those of the model traces written out as bench cases.
+  task automatic replay_trace_case(input string label, input int ack_offset, input bit replay_expected,
+                                   output chunk_c taker);
+    localparam int FIRST_COPY_OFFSET = 10;
+    localparam int NACK_OFFSET       = 12;
+    localparam int TAKER_OFFSET      = 18;
+    chunk_c      a;
+    chunk_c      b;
+    logic [31:0] replays_before;
+    logic [31:0] replays_after;
+    longint      replays_seen;
+    longint      nack_seen;
+    longint      ack_seen;
+    longint      replay_cycle;
+    longint      start;
+    int          port;
+    tx_beat_t    replay_header;
+    read_register(ADDRESS_REPLAYS, replays_before);
+    replays_seen = count_replays;
+    a = plan_chunk(7, 1, 1, 1);
+    b = plan_chunk(7, 1, 1, 1);
+    taker = b;
+    if (raw_beats.size() != 0 || event_queue.size() != 0 || ev_valid || directed.size() != 0) begin
+      fail($sformatf("%s: events or chunks were still queued at the start", label));
+    end
+    directed.push_back(a);
+    wait_until_accepted(a);
+    if (cycle != a.accept_cycle) begin
+      fail($sformatf("%s: the case started %0d cycles after the handshake of %s", label,
+                     cycle - a.accept_cycle, a.name()));
+    end
+
+    // The events are written before A reaches a port, so its slot and
+    // generation are predicted here and checked when its copy appears.
+    if (a.expect_slot >= 0 && a.expect_also == 0 && predicted_generation(a.expect_slot) >= 0) begin
+      reveal(a, a.expect_slot, predicted_generation(a.expect_slot));
+    end else begin
+      fail($sformatf("%s: the slot of %s was not predictable", label, a.name()));
+    end
+
+    // Event beats from here are taken at the accept cycle plus two onwards
+    for (int offset = 2; offset <= ack_offset; offset++) begin
+      if (offset == NACK_OFFSET) begin
+        raw_beats.push_back({32'd0, a.event_word(EVENT_NACK, 0)});
+      end else if (offset == ack_offset) begin
+        raw_beats.push_back({32'd0, a.event_word(EVENT_ACK, 0)});
+      end else begin
+        raw_beats.push_back(64'd0);
+      end
+    end
+
+    // Watch the handshakes until B's copy has left, so that a late replay
+    // that carries B's header is counted too
+    nack_seen    = -1;
+    ack_seen     = -1;
+    replay_cycle = -1;
+    port         = -1;
+    start        = cycle;
+    while ((b.slot < 0 || !b.all_first_done() || cycle - b.accept_cycle < 20) && cycle - start < 400) begin
+      @(posedge core_clk);
+      if (cycle == a.accept_cycle + TAKER_OFFSET - 2) begin
+        directed.push_back(b);
+      end
+      if (nack_seen < 0 && a.owed[0] != 0) begin
+        nack_seen = cycle;
+      end
+      if (ack_seen < 0 && a.acked[0]) begin
+        ack_seen = cycle;
+      end
+      if (replay_cycle < 0 && count_replays != replays_seen) begin
+        replay_cycle = cycle;
+        for (int p = 0; p < 2; p++) begin
+          if (port_header[p].replay && port_header[p].sequence_number == a.sequence_number) begin
+            port          = p;
+            replay_header = port_header[p];
+          end
+        end
+      end
+    end
+    if (b.slot < 0) begin
+      fail($sformatf("%s: %s was never given a slot", label, b.name()));
+    end
+
+    // Stimulus timing
+    if (a.first_transmit_cycle - a.accept_cycle != FIRST_COPY_OFFSET) begin
+      fail($sformatf("%s: first copy of %s crossed the port %0d cycles after its handshake, expected %0d",
+                     label, a.name(), a.first_transmit_cycle - a.accept_cycle, FIRST_COPY_OFFSET));
+    end
+    if (nack_seen - a.accept_cycle != NACK_OFFSET || ack_seen - a.accept_cycle != ack_offset) begin
+      fail($sformatf("%s: NACK and acknowledge taken at +%0d and +%0d, expected +%0d and +%0d", label,
+                     nack_seen - a.accept_cycle, ack_seen - a.accept_cycle, NACK_OFFSET, ack_offset));
+    end
+    if (b.accept_cycle - a.accept_cycle < TAKER_OFFSET) begin
+      fail($sformatf("%s: %s was taken at +%0d, before it was offered", label, b.name(),
+                     b.accept_cycle - a.accept_cycle));
+    end
+
+    // Expected outcome
+    if (b.slot != a.slot || b.generation != ((a.generation + 1) & 255)) begin
+      fail($sformatf("%s: %s took slot %0d generation %0d, expected slot %0d generation %0d", label, b.name(),
+                     b.slot, b.generation, a.slot, (a.generation + 1) & 255));
+    end
+    if (replay_expected) begin
+      if (count_replays - replays_seen != 1 || port < 0) begin
+        fail($sformatf("%s: %0d replays of %s, expected one", label, count_replays - replays_seen, a.name()));
+      end else begin
+        if (replay_header.slot != a.slot || replay_header.generation != a.generation
+            || replay_header.child != 0 || replay_header.tree != a.tree
+            || replay_header.tdata != a.clean[0]) begin
+          fail($sformatf("%s: the replay on tx%0d carries slot %0d generation %0d child %0d tree %0d, or not the data of %s",
+                         label, port, replay_header.slot, replay_header.generation,
+                         replay_header.child, replay_header.tree, a.name()));
+        end
+        // The copy ends in the cycle after the handshake, the slot frees in
+        // the next, and rx_tready rises two cycles later.
+        if (b.accept_cycle - replay_cycle != 4) begin
+          fail($sformatf("%s: %s was taken %0d cycles after the handshake of the replay, expected 4",
+                         label, b.name(), b.accept_cycle - replay_cycle));
+        end
+      end
+    end else begin
+      if (count_replays != replays_seen) begin
+        fail($sformatf("%s: %0d replays after the acknowledge of %s, expected none", label,
+                       count_replays - replays_seen, a.name()));
+      end
+
+      // The acknowledge is applied at the third edge, the slot frees in the
+      // next cycle, and rx_tready rises two cycles later.
+      if (b.accept_cycle - a.accept_cycle != ack_offset + 6) begin
+        fail($sformatf("%s: %s was taken at +%0d, expected +%0d", label, b.name(),
+                       b.accept_cycle - a.accept_cycle, ack_offset + 6));
+      end
+    end
+    if (replay_cycle >= 0) begin
+      note($sformatf("%s: replay handshake at +%0d, %s taken at +%0d", label, replay_cycle - a.accept_cycle,
+                     b.name(), b.accept_cycle - a.accept_cycle));
+    end else begin
+      note($sformatf("%s: no replay, %s taken at +%0d", label, b.name(), b.accept_cycle - a.accept_cycle));
+    end
+    wait_cycles(20);
+    read_register(ADDRESS_REPLAYS, replays_after);
+    if (replays_after - replays_before != 32'(replay_expected)) begin
+      fail($sformatf("%s: REPLAYS rose by %0d, expected %0d", label, replays_after - replays_before,
+                     replay_expected));
+    end
+  endtask
+
   // Stale and paired events, late acknowledges and slot reuse
   task automatic test_events();
     logic [7:0] masks [16];
@@ -2262,6 +2413,7 @@ module wetherby_tb;
     masks[4] = 8'h02;
     masks[5] = 8'hA5;
     masks[6] = 8'hFF;
+    masks[7] = 8'h01;
     enable_with_masks(masks);
 
     // Stale events are dropped and counted, type 0 is ignored
@@ -2462,6 +2614,35 @@ module wetherby_tb;
     wait_events_sent();
     drain();
     check_counters("late acknowledges");
+
+    // Model traces at their own cycles, every slot but one held
+    held.delete();
+    for (int i = 1; i < slots; i++) begin
+      chunk_c filler;
+      filler = plan_chunk(3, 1, 1, 1);
+      directed.push_back(filler);
+      held.push_back(filler);
+    end
+    foreach (held[i]) begin
+      wait_for_chunk_done(held[i]);
+    end
+    wait_cycles(40);
+
+    // Case replay_start_register: acknowledge as the replay is handed out
+    replay_trace_case("replay_start_register", 15, 1, c);
+    acknowledge_all(c);
+    wait_events_sent();
+    wait_cycles(40);
+
+    // Case replay_candidate_withdrawn: acknowledge as the candidate registers
+    replay_trace_case("replay_candidate_withdrawn", 14, 0, c);
+    acknowledge_all(c);
+    foreach (held[i]) begin
+      acknowledge_all(held[i]);
+    end
+    wait_events_sent();
+    drain();
+    check_counters("model traces");
 
     // A stale duplicate acknowledge after the slot is reused for the same
     // sequence by another tree must not clear the new chunk's child
