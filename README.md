@@ -47,7 +47,7 @@ on the committed RTL; flow figures from the runs recorded in
 | Throughput at fanouts 1, 3, 4, 8 | min(1, 2/F) | met within one slot of beats per window | bench `test=fanouts`, `test=odd_fanout` |
 | Throughput at fanouts 3 and 4, random lengths | 2/F | 0.6633 and 0.4992 (estimate) | `make model-test`, listed miss |
 | Coverage of lines and branches | 90% | 100% and 100% | `signoff run --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `signoff run --only bench,mutants` |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `signoff run --only lock,design,bench,coverage,mutants` on the final commit |
 | Setup slack at SS, functional, after placement | -50 ps or better | -0.8 ps (3 endpoints) | place-8 |
 | Setup and hold, all modes and corners, routed | 0 | not routed; after the tree and repair -299 ps setup (func, SS, scan_in to a fabric scan input; -20 ps elsewhere) and -52 ps hold (capture, SS) | cts-9 |
 | Placed standard cells | about 50,000 | 86,272; 100,290 after the tree and repair | place-8, cts-9 |
@@ -86,6 +86,11 @@ no check fails on yet:
   multi-beat chunks, more than one credit a port, bank identities and stale
   events at the port. Its counterexample cases in `tests/cases/` are not
   driven by the bench.
+- Five mutants survive the bench and have no better test yet: the lowest-set
+  mask in the slot table's candidate skip (rtl/wetherby_pkg.sv, line 78), the
+  repair tracker's forwarded term (line 178), a clock-gate test enable held
+  low, the copy engine's commit write held high in the slot table's increment,
+  and the copy engine's next-done term inverted.
 - The comment on PORT_CREDITS in `rtl/wetherby_pkg.sv` still names a skid
   register, which the two output registers replaced.
 
