@@ -20,7 +20,13 @@ VERILOG_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open
 # command line. DFFHQx4 has no scan twin.
 FLOW_DONT_USE   = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# Variant grtonly routes without the flow's repair after global route
+# (repair_design took 44 minutes there in run cts-9, and repair_timing more),
+# to reach a routed, streamed design first.
+FLOW_VARIANT_ARGS = $(if $(filter grtonly,$(FLOW_VARIANT)),SKIP_INCREMENTAL_REPAIR=1)
+
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	$(FLOW_VARIANT_ARGS) \
 	DESIGN_CONFIG=$(FLOW_CONFIG) \
 	WORK_HOME=$(abspath $(FLOW_WORK)) \
 	FLOW_VARIANT=$(FLOW_VARIANT) \
