@@ -4,6 +4,8 @@
 
 SIGNOFF_OUT     := $(BUILD)/signoff/wetherby
 SIGNOFF_VARS    := -D flow_variant=$(FLOW_VARIANT)
+# --record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_ARGS    ?=
 CHECK_DIR       ?= $(BUILD)/signoff/checks
 CHECK_ODB       ?= $(FLOW_RESULTS)/6_final.odb
 CHECK_NETLIST   ?= $(FLOW_RESULTS)/6_final.v
@@ -26,7 +28,7 @@ CHECK_STA = openroad -exit -no_splash -threads 1
 # make -n does not start it along with the checks' sub-make.
 signoff: finish
 	@mkdir -p $(BUILD)/signoff
-	@signoff run signoff/wetherby.toml $(SIGNOFF_VARS) --out $(SIGNOFF_OUT)-func 2>&1 \
+	@signoff run signoff/wetherby.toml $(SIGNOFF_VARS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)-func 2>&1 \
 	  | tee $(BUILD)/signoff/wetherby-func.log
 	@set -o pipefail; signoff run signoff/wetherby.toml $(SIGNOFF_VARS) -D workload=shift --only power,ir \
 	  --out $(SIGNOFF_OUT)-shift 2>&1 | tee $(BUILD)/signoff/wetherby-shift.log; \
