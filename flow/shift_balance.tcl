@@ -12,7 +12,7 @@
 # sourced. The new buffers are placed at the mux and left for the caller to
 # legalize and route.
 
-set shift_buffer_cell  BUFx2_ASAP7_75t_R
+set ::shift_buffer_cell BUFx2_ASAP7_75t_R
 # The muxes are AO22 cells with the shift clock on B1.
 set shift_trees {
     group0 u_test.g_group[0].u_core_mux.u_cell shift_clk0
@@ -31,6 +31,18 @@ proc late_latency {pin clock} {
         error "shift: $clock does not reach [[$pin getInst] getName]/[[$pin getMTerm] getName]"
     }
     return [lindex $arrival 3]
+}
+
+# Each timing update after an edit of the clock network takes up to a minute
+# in the flow, so the buffers are inserted in batches: one to measure the
+# step, then the estimated number, then one at a time while short.
+proc insert_shift_buffers {tree pin pin_name location count} {
+    for {set i 0} {$i < $count} {incr i} {
+        set name shift_delay_${tree}_[incr ::shift_buffer_count($tree)]
+        insert_buffer -buffer_cell $::shift_buffer_cell -load_pins [sta::find_pin $pin_name] \
+            -location $location -buffer_name $name -net_name $name
+        lappend ::shift_changed_nets $name
+    }
 }
 
 # ------------------------------------------------------------------------------
@@ -60,9 +72,9 @@ set shift_target [tcl::mathfunc::max {*}[dict values $shift_middle]]
 # ------------------------------------------------------------------------------
 # Buffers at each mux's shift clock input
 # ------------------------------------------------------------------------------
-# One buffer at a time, each measured at the mux input, until the next would
-# overshoot by more than it falls short. The first step is a guess.
-set shift_changed_nets {}
+# Buffers are added until the next would overshoot by more than it falls
+# short. The first step is a guess.
+set ::shift_changed_nets {}
 foreach {tree mux_name clock} $shift_trees {
     set mux     [find_instance $block $mux_name]
     set pin     [$mux findITerm B1]
@@ -73,21 +85,25 @@ foreach {tree mux_name clock} $shift_trees {
     set added    0.0
     set step     20.0
     set count    0
+    set ::shift_buffer_count($tree) 0
     lassign [$mux getLocation] x y
     set location [list [expr {$x / double([$block getDbUnitsPerMicron])}] \
                        [expr {$y / double([$block getDbUnitsPerMicron])}]]
-    lappend shift_changed_nets [[$pin getNet] getName]
-    while {$needed - $added > $step / 2.0} {
-        incr count
-        set name shift_delay_${tree}_$count
-        insert_buffer -buffer_cell $shift_buffer_cell -net [sta::find_net [[$pin getNet] getName]] \
-            -load_pins [sta::find_pin $pin_name] -location $location -buffer_name $name -net_name $name
-        lappend shift_changed_nets $name
-        set now   [late_latency $pin $clock]
-        set step  [expr {$now - $start - $added}]
-        set added [expr {$now - $start}]
-        if {$count >= 40} {
-            error "shift: $tree still $needed ps short after $count buffers"
+    lappend ::shift_changed_nets [[$pin getNet] getName]
+    if {$needed > $step / 2.0} {
+        insert_shift_buffers $tree $pin $pin_name $location 1
+        set step [expr {[late_latency $pin $clock] - $start}]
+        set count [expr {max(1, round($needed / $step))}]
+        insert_shift_buffers $tree $pin $pin_name $location [expr {$count - 1}]
+        set added [expr {[late_latency $pin $clock] - $start}]
+        set step  [expr {$added / $count}]
+        while {$needed - $added > $step / 2.0} {
+            insert_shift_buffers $tree $pin $pin_name $location 1
+            incr count
+            set added [expr {[late_latency $pin $clock] - $start}]
+            if {$count >= 40} {
+                error "shift: $tree still $needed ps short after $count buffers"
+            }
         }
     }
     puts [format "shift: %-7s middle %7.1f ps, target %7.1f ps, %2d buffers, %+6.1f ps at %s" \
