@@ -30,6 +30,9 @@ module wetherby_tb;
   // event pipeline. Closer to the end the replay is allowed but not required.
   localparam int NACK_MARGIN         = 8;
 
+  // Places a beat can wait between the crossbar and the transmit handshake
+  localparam int PORT_CREDITS        = 6;
+
   localparam int ENABLE_OFF          = 0;
   localparam int ENABLE_TURNING_ON   = 1;
   localparam int ENABLE_ON           = 2;
@@ -1111,6 +1114,10 @@ module wetherby_tb;
         if (c.stored - port_beat[p] <= NACK_MARGIN) begin
           c.maybe[child]++;
         end
+      end else if (c.owed[child] > 0 && c.stored <= NACK_MARGIN) begin
+        // The owed copy may already be on its way from the scheduler and end
+        // before the NACK is judged, as for a copy at the port
+        c.maybe[child]++;
       end else if (!c.first_started[child] || c.owed[child] > 0) begin
         // A copy is already owed
       end else if (c.maybe[child] > 0) begin
@@ -2056,6 +2063,39 @@ module wetherby_tb;
     wait_events_sent();
   endtask
 
+  // A copy handed to a port while the port's engine waits, with no credit
+  // left, on the last beat of the copy before. Chunk A is one beat longer
+  // than the credits, so both held ports stop on its last beat, and chunk B
+  // arrives slowly and is handed to both ports meanwhile. Once the ports
+  // run again, B's copies must wait for its later beats and end at its last.
+  task automatic next_copy_case(input int hold_cycles);
+    chunk_c a;
+    chunk_c b;
+    ready_permille[0] = 0;
+    ready_permille[1] = 0;
+    a = plan_chunk(9, PORT_CREDITS + 1, PORT_CREDITS + 1, 0);
+    directed.push_back(a);
+    wait_until_accepted(a);
+    wait_cycles(PORT_CREDITS + 24);
+    b = plan_chunk(9, slot_beats, slot_beats, 0);
+    for (int k = 1; k < b.beats; k++) begin
+      b.gap[k] = 3;
+    end
+    directed.push_back(b);
+    wait_until_accepted(b);
+    wait_cycles(hold_cycles);
+    ready_permille[0] = 1000;
+    ready_permille[1] = 1000;
+    wait_for_chunk_done(a);
+    wait_for_chunk_done(b);
+
+    // B's copies must have caught up with its arrival and waited for beats
+    if (cycle - b.first_transmit_cycle <= 2 * b.stored) begin
+      fail($sformatf("next-copy case: the copies of %s took %0d cycles and never waited for a beat", b.name(),
+                     cycle - b.first_transmit_cycle));
+    end
+  endtask
+
   task automatic test_backpressure();
     logic [7:0] masks [16];
     int         trees [$];
@@ -2116,6 +2156,13 @@ module wetherby_tb;
     end
     drain();
     check_counters("backpressure duplicate NACKs");
+
+    // Copies waiting in the engines' next registers behind a held last beat
+    for (int hold = 4; hold <= 12; hold += 4) begin
+      next_copy_case(hold);
+    end
+    drain();
+    check_counters("backpressure next copies");
 
     // Random traffic again with heavy stalls on one port at a time
     configure_generator(trees, 1, 0);
@@ -2387,6 +2434,148 @@ module wetherby_tb;
     if (replays_after - replays_before != 32'(replay_expected)) begin
       fail($sformatf("%s: REPLAYS rose by %0d, expected %0d", label, replays_after - replays_before,
                      replay_expected));
+    end
+  endtask
+
+  // An acknowledge followed in the next beat by a second event for the same
+  // slot and child, from each half of one beat into each half of the next.
+  // The second event is judged while the acknowledge is being applied, and
+  // must be dropped.
+  task automatic next_beat_pair_case(input int first_half, input int second_half, input logic [1:0] second_kind);
+    chunk_c      c;
+    logic [31:0] first_word;
+    logic [31:0] second_word;
+    longint      dropped_before;
+    longint      applied_before;
+    c = plan_chunk(2, 3, 3, 1);
+    directed.push_back(c);
+    wait_for_chunk_done(c);
+    first_word     = c.event_word(EVENT_ACK, 2);
+    second_word    = c.event_word(second_kind, 2);
+    dropped_before = count_ev_dropped;
+    applied_before = count_ev_applied;
+    raw_beats.push_back(first_half == 0 ? {32'd0, first_word} : {first_word, 32'd0});
+    raw_beats.push_back(second_half == 0 ? {32'd0, second_word} : {second_word, 32'd0});
+    wait_events_sent();
+    wait_cycles(8);
+    if (count_ev_applied - applied_before != 1 || count_ev_dropped - dropped_before != 1 || !c.released) begin
+      fail($sformatf("acknowledge in half %0d, then %s in half %0d of the next beat: expected one applied, one dropped, slot freed",
+                     first_half, second_kind == EVENT_ACK ? "acknowledge" : "NACK", second_half));
+    end
+  endtask
+
+  // Slots 0 and 1 are freed together by the two acknowledges of one event
+  // beat while one-beat chunks arrive back to back. Each chunk takes the
+  // lowest unallocated slot, so the burst must fill the lowest slots. Tree 7
+  // has child 0 alone.
+  task automatic two_slots_freed_case();
+    localparam int BURST       = 10;
+    localparam int EVENT_DELAY = 2;
+    chunk_c       first_chunks [2];
+    chunk_c       burst [$];
+    chunk_c       c;
+    logic [127:0] taken;
+    for (int i = 0; i < 2; i++) begin
+      first_chunks[i] = plan_chunk(7, 1, 1, 1);
+      directed.push_back(first_chunks[i]);
+    end
+    foreach (first_chunks[i]) begin
+      wait_for_chunk_done(first_chunks[i]);
+    end
+    if (first_chunks[0].slot != 0 || first_chunks[1].slot != 1) begin
+      fail($sformatf("two-slot case: %s and %s did not take slots 0 and 1", first_chunks[0].name(),
+                     first_chunks[1].name()));
+    end
+    wait_cycles(8);
+
+    // Burst and event beat are offered from the same edge
+    for (int i = 0; i < BURST; i++) begin
+      c = plan_chunk(7, 1, 1, 1);
+      directed.push_back(c);
+      burst.push_back(c);
+    end
+    for (int i = 0; i < EVENT_DELAY; i++) begin
+      raw_beats.push_back(64'd0);
+    end
+    raw_beats.push_back({first_chunks[1].event_word(EVENT_ACK, 0), first_chunks[0].event_word(EVENT_ACK, 0)});
+    foreach (burst[i]) begin
+      wait_for_chunk_done(burst[i]);
+    end
+
+    // Stimulus timing
+    if (burst[BURST - 1].accept_cycle - burst[0].accept_cycle != BURST - 1) begin
+      fail($sformatf("two-slot case: the burst was taken over %0d cycles, expected %0d",
+                     burst[BURST - 1].accept_cycle - burst[0].accept_cycle + 1, BURST));
+    end
+    if (!first_chunks[0].released || first_chunks[0].release_cycle - burst[0].accept_cycle != EVENT_DELAY) begin
+      fail($sformatf("two-slot case: the acknowledges were taken at +%0d, expected +%0d",
+                     first_chunks[0].release_cycle - burst[0].accept_cycle, EVENT_DELAY));
+    end
+
+    // Expected outcome
+    taken = '0;
+    foreach (burst[i]) begin
+      if (burst[i].slot >= 0 && burst[i].slot < 128) begin
+        taken[burst[i].slot] = 1'b1;
+      end
+    end
+    if (taken != (128'd1 << BURST) - 128'd1) begin
+      fail($sformatf("two slots freed in one beat: the %0d chunks after it took slots 0x%0h, expected the lowest %0d",
+                     BURST, taken, BURST));
+    end
+    foreach (burst[i]) begin
+      acknowledge_all(burst[i]);
+    end
+    wait_events_sent();
+  endtask
+
+  // A copy handed to an idle port in the cycle in which the previous chunk's
+  // last beat is written late. Port 1 reads a long copy at half rate while
+  // chunks of an empty tree arrive back to back, so that its reads keep
+  // taking the banks of the writes and the write buffer fills. The last of
+  // them is followed at once by a slowly arriving chunk of tree 2 (child 2
+  // alone), whose copy must wait for its own later beats. Port 0 is held
+  // while the copy for port 1 is handed out, and released later.
+  task automatic late_write_case();
+    chunk_c first;
+    chunk_c half_rate;
+    chunk_c filler;
+    chunk_c arriving;
+    int     beats;
+    ready_permille[0] = 0;
+    first     = plan_chunk(3, slot_beats, slot_beats, 0);
+    half_rate = plan_chunk(7, slot_beats, slot_beats, 0);
+    directed.push_back(first);
+    directed.push_back(half_rate);
+    beats = 2 * slot_beats;
+    for (int i = 0; i < 4; i++) begin
+      filler = plan_chunk(0, i < 3 ? slot_beats : 4, 0, 0);
+      filler.length_field = 6'(filler.beats);
+      filler.finish_plan(slot_beats);
+      directed.push_back(filler);
+      beats += filler.beats;
+    end
+    arriving = plan_chunk(2, 8, 8, 0);
+    for (int k = 1; k < arriving.beats; k++) begin
+      arriving.gap[k] = 2;
+    end
+    directed.push_back(arriving);
+    wait_until_accepted(half_rate);
+    wait_cycles(8);
+    ready_permille[0] = 1000;
+    while (!arriving.accepted) begin
+      ready_permille[1] = (cycle % 2 == 0) ? 1000 : 0;
+      @(posedge core_clk);
+    end
+    ready_permille[1] = 1000;
+    wait_for_chunk_done(first);
+    wait_for_chunk_done(half_rate);
+    wait_for_chunk_done(arriving);
+
+    // Stimulus: the write stream had no gap up to the last chunk
+    if (arriving.accept_cycle - first.accept_cycle != beats) begin
+      fail($sformatf("late-write case: %s was taken %0d cycles after the first chunk, expected %0d back to back",
+                     arriving.name(), arriving.accept_cycle - first.accept_cycle, beats));
     end
   endtask
 
@@ -2690,6 +2879,48 @@ module wetherby_tb;
     wait_cycles(1500);
     drain();
     check_counters("events");
+
+    // An acknowledge, then an event for the same child in the next beat
+    default_children();
+    for (int order = 0; order < 8; order++) begin
+      next_beat_pair_case(order[2], order[1], order[0] ? EVENT_NACK : EVENT_ACK);
+    end
+    check_counters("acknowledge and next beat", 0);
+
+    // Two slots freed in one cycle among back-to-back allocations
+    two_slots_freed_case();
+    drain();
+    check_counters("two slots freed");
+
+    // A copy handed out as the previous chunk's last beat is written late
+    late_write_case();
+    drain();
+    check_counters("late write");
+  endtask
+
+  // Chunks that overrun their slot, one in each slot but the last, while
+  // both ports are held. All but the first two are handed to a port after
+  // their dropped last beat, and every copy must still end at the last beat
+  // that its slot holds. Tree 2 has child 4 alone.
+  task automatic overrun_every_slot();
+    chunk_c held [$];
+    chunk_c c;
+    ready_permille[0] = 0;
+    ready_permille[1] = 0;
+    for (int i = 0; i < slots - 1; i++) begin
+      c = plan_chunk(2, slot_beats + 1 + (i % 4), slot_beats, 0);
+      directed.push_back(c);
+      held.push_back(c);
+    end
+    wait_until_accepted(held[held.size() - 1], 8000);
+    ready_permille[0] = 1000;
+    ready_permille[1] = 1000;
+    foreach (held[i]) begin
+      wait_for_chunk_done(held[i]);
+      if (held[i].slot != i) begin
+        fail($sformatf("overrun case: %s took slot %0d, expected %0d", held[i].name(), held[i].slot, i));
+      end
+    end
   endtask
 
   // Every row of the error table that concerns framing, empty trees and full slots
@@ -2727,6 +2958,11 @@ module wetherby_tb;
       drain();
       check_counters($sformatf("framing pass %0d", pass));
     end
+
+    // Overrun in every slot, with each copy handed out after the last beat
+    overrun_every_slot();
+    drain();
+    check_counters("overrun in every slot");
 
     // Empty trees, each burst followed by a paused chunk that may reuse the slot
     for (int i = 0; i < 40; i++) begin

@@ -86,11 +86,17 @@ no check fails on yet:
   multi-beat chunks, more than one credit a port, bank identities and stale
   events at the port. Its counterexample cases in `tests/cases/` are not
   driven by the bench.
-- Five mutants survive the bench and have no better test yet: the lowest-set
-  mask in the slot table's candidate skip (rtl/wetherby_pkg.sv, line 78), the
-  repair tracker's forwarded term (line 178), a clock-gate test enable held
-  low, the copy engine's commit write held high in the slot table's increment,
-  and the copy engine's next-done term inverted.
+- One mutant survives the bench (sign-off run mutants-s3, 29 of 30 and 20 of
+  20 caught). It holds low the test enable of the clock gate on slot 27's
+  chunk fields, which changes the design only in scan shift, when test_mode
+  and shift group 0's scan enable are both 1. There the RTL has no scan path
+  and the interface defines no functional output. The core reset that follows
+  test mode opens that gate and clears the generation, and the other fields
+  are loaded at the slot's next allocation before anything reads them, so no
+  port or register tells the mutant apart. The sign-off's analysis that sets
+  such mutants aside did not finish within its time limit. Only a shift of
+  the stitched netlist with the mutation could show the fault, and none has
+  been simulated.
 - The comment on PORT_CREDITS in `rtl/wetherby_pkg.sv` still names a skid
   register, which the two output registers replaced.
 
