@@ -98,3 +98,16 @@ set_input_delay  {*}$shift2 -max 2000 -add_delay [get_ports scan_en]
 set_input_delay  {*}$shift2 -min 0    -add_delay [get_ports scan_en]
 set_input_delay  {*}$shift3 -max 2000 -add_delay [get_ports scan_en]
 set_input_delay  {*}$shift3 -min 0    -add_delay [get_ports scan_en]
+
+# Each group's scan-enable register takes scan_en at its own shift edge, and
+# the tester's budget holds against the shift clock that times that
+# register. A budget taken from another group's clock, 2.5 ns away, says
+# nothing of when this register samples, so those pairings are not timed.
+foreach launch {0 1 2 3} {
+    foreach capture {0 1 2 3} {
+        if {$launch != $capture} {
+            set_false_path -from [get_clocks shift_clk$launch] -through [get_ports scan_en] \
+                -to [get_clocks shift_clk$capture]
+        }
+    }
+}
