@@ -99,15 +99,13 @@ set_input_delay  {*}$shift2 -min 0    -add_delay [get_ports scan_en]
 set_input_delay  {*}$shift3 -max 2000 -add_delay [get_ports scan_en]
 set_input_delay  {*}$shift3 -min 0    -add_delay [get_ports scan_en]
 
-# Each group's scan-enable register takes scan_en at its own shift edge, and
-# the tester's budget holds against the shift clock that times that
-# register. A budget taken from another group's clock, 2.5 ns away, says
-# nothing of when this register samples, so those pairings are not timed.
-foreach launch {0 1 2 3} {
-    foreach capture {0 1 2 3} {
-        if {$launch != $capture} {
-            set_false_path -from [get_clocks shift_clk$launch] -through [get_ports scan_en] \
-                -to [get_clocks shift_clk$capture]
-        }
-    }
+# Budgets of other groups' clocks at each scan-enable register
+foreach capture {0 1 2 3} {
+    set others [lsearch -all -inline -not {shift_clk0 shift_clk1 shift_clk2 shift_clk3} shift_clk$capture]
+    # Each group's scan-enable register takes scan_en at its own shift edge,
+    # and the tester's budget holds against the shift clock that times that
+    # register. A budget from another group's clock, 2.5 ns or more away,
+    # says nothing of when this register samples.
+    set register [format {u_test.g_group\[%d\].scan_enable_q$_DFF_P_} $capture]
+    set_false_path -from [get_clocks $others] -to [get_cells $register]
 }
