@@ -28,23 +28,30 @@ proc clock_arrival {inst} {
 }
 
 # The load that leads from a chain's last flop to its scan_out port: the
-# port itself or the input of the buffer chain in front of it
+# port itself or the input of the buffer chain in front of it. The walk
+# stops at a net with other loads: placement repair shares buffers between
+# the last flop's functional loads and the port, and moving such a buffer
+# to the new last flop took those loads with it (18 registers of run cts-9
+# differed from the synthesized netlist). Only the port's own branch moves.
 proc scan_out_sink {block index last} {
     set port [$block findBTerm "scan_out\[$index\]"]
     set net  [$port getNet]
     set sink $port
     while {1} {
         set driver ""
+        set loads  [llength [$net getBTerms]]
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 set driver $iterm
+            } else {
+                incr loads
             }
         }
         if {$driver eq ""} {
             error "scan_reorder: scan_out\[$index\] has no driver"
         }
         set inst [$driver getInst]
-        if {$inst eq $last} {
+        if {$inst eq $last || $loads > 1} {
             return [list $sink $net]
         }
         if {![string match BUF* [[$inst getMaster] getName]]} {
