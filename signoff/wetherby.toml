@@ -65,6 +65,19 @@ stage  = "layout"
 reason = "The flow swaps every flip-flop but the test clock registers for an SDFH scan flop after floorplan and stitches the chains after global placement; the RTL ties scan_out low."
 
 # ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["tx0_slot[5]", "tx0_slot[6]", "tx1_slot[5]", "tx1_slot[6]"]
+reason = "The slot field keeps the seven bits of the largest table (128 slots); with SLOTS = 32 its top two bits are zero."
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "A transfer is NONSEQ or SEQ exactly when htrans[1] is set, and the slave handles both alike, so synthesis keeps only htrans[1]."
+
+# ------------------------------------------------------------------------------
 # Clock-domain crossings
 # ------------------------------------------------------------------------------
 # Core registers are reached from the AHB slave through a four-phase request
