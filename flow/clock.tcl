@@ -214,6 +214,12 @@ source $::env(WETHERBY_ROOT)/flow/scan_reorder.tcl
 unset_case_analysis [get_ports test_mode]
 
 # ------------------------------------------------------------------------------
+# Shift clocks into the root muxes
+# ------------------------------------------------------------------------------
+source $::env(WETHERBY_ROOT)/scripts/clock_trees.tcl
+source $::env(WETHERBY_ROOT)/flow/shift_balance.tcl
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 detailed_placement

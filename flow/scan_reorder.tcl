@@ -9,8 +9,11 @@
 # a leaf in a serpentine of their own. Only the hops between leaves then see
 # skew. Ordering the leaves by arrival instead made every hop hold-safe, but
 # sent the chains across the macro columns and overflowed M6 (run cts-8).
-# Synchronizer pairs stay together, and the fabric-domain flops keep their
-# place at the head of group 1's chains.
+# Synchronizer pairs stay together. In group 1's chains the fabric-domain
+# flops follow the first core_clk flop, so that both ends of every chain
+# stay on core_clk in functional mode: scan_in's budget counts from a
+# core_clk leaf, and into a fabric flop it overran the 1 ns crossing bound
+# by 299 ps (run cts-9).
 
 source $::env(WETHERBY_ROOT)/flow/scan.tcl
 
@@ -18,7 +21,7 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set band  20.0
 
-proc clock_arrival {inst} {
+proc leaf_arrival {inst} {
     set pin [sta::find_pin "[$inst getName]/CLK"]
     set value [get_property $pin arrival_max_rise]
     if {![string is double -strict $value]} {
@@ -153,7 +156,7 @@ dict for {index members} $chains {
         }
         set leaf [[[$inst findITerm CLK] getNet] getName]
         lassign [$inst getLocation] x y
-        dict lappend leaves $leaf [list $x $y [clock_arrival $inst] $unit]
+        dict lappend leaves $leaf [list $x $y [leaf_arrival $inst] $unit]
     }
 
     # Leaves in a serpentine over their centres, and units likewise in each
@@ -167,11 +170,14 @@ dict for {index members} $chains {
         }
         lappend centres [list [expr {$x / [llength $units]}] [expr {$y / [llength $units]}] 0.0 $leaf]
     }
-    set order $head
+    set order {}
     foreach centre [serpentine_order $centres [expr {$band * $dbu}]] {
         foreach unit [serpentine_order [dict get $leaves [lindex $centre 3]] [expr {$band / 4.0 * $dbu}]] {
             lappend order [lindex $unit 3]
         }
+    }
+    if {[llength $head] > 0} {
+        set order [linsert $order 1 {*}$head]
     }
 
     # Rewire the scan inputs and the scan_out load

@@ -106,7 +106,8 @@ early: $(FLOW_STAMPS)/place-report.done
 # Clock tree, routing and finish
 # ------------------------------------------------------------------------------
 CTS_ODB              = $(FLOW_RESULTS)/4_cts.odb
-CTS_INPUTS           = flow/clock_detach.tcl flow/clock.tcl flow/scan_reorder.tcl flow/shift_buffer_clones.tcl constraints/wetherby_flow.sdc
+CTS_INPUTS           = flow/clock_detach.tcl flow/clock.tcl flow/scan_reorder.tcl flow/shift_buffer_clones.tcl \
+                       flow/shift_balance.tcl scripts/clock_trees.tcl constraints/wetherby_flow.sdc
 CTS_REPORT_INPUTS    = flow/report_stage.tcl scripts/clock_report.tcl constraints/wetherby_func.sdc \
                        constraints/wetherby_shift.sdc constraints/wetherby_capture.sdc
 ROUTE_GLOBAL_INPUTS  = flow/route_report.tcl
