@@ -216,6 +216,9 @@ unset_case_analysis [get_ports test_mode]
 # ------------------------------------------------------------------------------
 # Shift clocks into the root muxes
 # ------------------------------------------------------------------------------
+# The chains were rewired in the database, which leaves the estimated
+# parasitics stale for the buffer insertion below.
+estimate_parasitics -placement
 source $::env(WETHERBY_ROOT)/scripts/clock_trees.tcl
 source $::env(WETHERBY_ROOT)/flow/shift_balance.tcl
 
