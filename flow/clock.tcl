@@ -214,6 +214,15 @@ source $::env(WETHERBY_ROOT)/flow/scan_reorder.tcl
 unset_case_analysis [get_ports test_mode]
 
 # ------------------------------------------------------------------------------
+# Shift clocks into the root muxes
+# ------------------------------------------------------------------------------
+# The chains were rewired in the database, which leaves the estimated
+# parasitics stale for the buffer insertion below.
+estimate_parasitics -placement
+source $::env(WETHERBY_ROOT)/scripts/clock_trees.tcl
+source $::env(WETHERBY_ROOT)/flow/shift_balance.tcl
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 detailed_placement
