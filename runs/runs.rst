@@ -17,8 +17,9 @@ parasitics, and its hold figure is the worst of both corners. The cts-gates,
 cts-8 and cts-9 rows are timed after the tree with placement parasitics, one
 session a corner and mode; their setup figures are functional mode at the
 slow corner and their hold figures the worst listed. Overflow is the global
-router's. No run has reached detailed routing, so there are no DRC figures
-yet.
+router's. Rows marked sign-off are the whole sign-off run's figures on the
+routed design (extracted parasitics, one corner a session), and their DRC
+column gives the router's remaining violations and the deck's markers.
 
 .. list-table::
    :header-rows: 1
@@ -153,6 +154,36 @@ yet.
      - -52.0 capture SS; -42.5 FF
      - 0 (global route)
      - not run
+   * - route-9
+     - as place-8, tree of cts-9 (variant grtonly)
+     - global and detailed route, GDS, whole sign-off
+     - 100,290
+     - 14,449
+     - -989.2 (sign-off)
+     - not read
+     - -691.7 SS, -602.0 FF (sign-off)
+     - 0
+     - 8 router, 34,603 deck
+   * - cts-10
+     - as place-8, shift clocks balanced
+     - clock tree and repair (hold repair stopped at its bound)
+     - 100,338
+     - 14,452
+     - -23.0
+     - -106.5
+     - -46.1 capture SS; -42.5 FF
+     - not read
+     - not run
+   * - route-10
+     - tree of cts-10, M6 and M7 derated 10%
+     - global route only (flow constraints, both corners)
+     - 100,338
+     - 14,452
+     - -239.4
+     - not read
+     - -205.1 SS, -191.8 FF
+     - 0
+     - not run
 
 2 Records
 =========
@@ -171,3 +202,5 @@ The records of the runs that decided something follow.
 .. include:: place-8.rst
 .. include:: cts-8.rst
 .. include:: cts-9.rst
+.. include:: route-9.rst
+.. include:: cts-10.rst
