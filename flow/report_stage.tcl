@@ -3,7 +3,8 @@
 # ==============================================================================
 # Reads a database after the tree with one corner's Liberty only, so that no
 # clock latency mixes the corners, and times it in the mode that WETHERBY_MODE
-# names with that mode's own constraints and placement parasitics.
+# names with that mode's own constraints and placement parasitics, or the
+# SPEF that WETHERBY_SPEF names.
 
 set root    $::env(WETHERBY_ROOT)
 set reports $::env(WETHERBY_REPORTS)
@@ -46,7 +47,7 @@ if {$mode eq "func" && $corner eq "slow"} {
     set clock_area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+        if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
             continue
         }
         set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
@@ -71,7 +72,11 @@ if {$mode eq "func" && $corner eq "slow"} {
 # ------------------------------------------------------------------------------
 set ::clock_tree_built 1
 read_sdc $root/constraints/wetherby_$mode.sdc
-estimate_parasitics -placement
+if {[info exists ::env(WETHERBY_SPEF)] && $::env(WETHERBY_SPEF) ne ""} {
+    read_spef $::env(WETHERBY_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 
 puts "report: ---- $stage, $mode mode, $corner corner, times in ps ----"
 foreach side {max min} name {setup hold} {

@@ -1,0 +1,96 @@
+# ==============================================================================
+# eco.mk    Timing ECO on the finished design of a flow variant
+# ==============================================================================
+
+# mk/flow.mk is read after this file, so its defaults are repeated here for
+# the names that rules use as they are read.
+FLOW_WORK    ?= $(BUILD)/flow
+FLOW_VARIANT ?= base
+
+ECO_SOURCE   = $(FLOW_WORK)/results/asap7/wetherby/$(FLOW_VARIANT)
+ECO_VARIANT  = $(FLOW_VARIANT)-eco
+ECO_RESULTS  = $(FLOW_WORK)/results/asap7/wetherby/$(ECO_VARIANT)
+ECO_REPORTS  = $(FLOW_WORK)/reports/asap7/wetherby/$(ECO_VARIANT)
+ECO_LOGS     = $(FLOW_WORK)/logs/asap7/wetherby/$(ECO_VARIANT)
+ECO_STAMPS   = $(FLOW_WORK)/stamps/$(ECO_VARIANT)
+ECO_ORFS     = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
+
+# Results of the source variant that the ECO reads, and those that ORFS and
+# sign-off read from the -eco variant unchanged
+ECO_SOURCE_FILES = 6_final.odb 6_final.spef 6_1_fill.sdc
+ECO_COPIED_FILES = 1_2_yosys.v 1_2_yosys.sdc clock_period.txt scan_chains.txt 5_route.sdc
+
+ECO_INPUTS        = flow/eco.tcl constraints/wetherby_flow.sdc constraints/wetherby_capture.sdc \
+                    $(addprefix $(ECO_SOURCE)/,$(ECO_SOURCE_FILES))
+ECO_REPORT_INPUTS = flow/report_stage.tcl constraints/wetherby_func.sdc \
+                    constraints/wetherby_shift.sdc constraints/wetherby_capture.sdc
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+# As in mk/flow.mk, but kept with the -eco variant, so that the source
+# variant's stamps are only read.
+define eco_stamp
+$(ECO_STAMPS)/$(1).sha: FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo "$(3)"; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call eco_stamp,eco,$(ECO_INPUTS),$$(FLOW_DONT_USE)))
+$(eval $(call eco_stamp,eco-before,$(ECO_REPORT_INPUTS) $(ECO_SOURCE)/6_final.odb,))
+$(eval $(call eco_stamp,eco-report,$(ECO_REPORT_INPUTS),))
+
+# The source variant is never rebuilt from here: its stamp is only checked.
+eco_source_check = test -f $(FLOW_STAMPS)/finish.done \
+	|| { echo "eco: $(FLOW_VARIANT) is not finished ($(FLOW_STAMPS)/finish.done)"; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Stage reports
+# ------------------------------------------------------------------------------
+# flow/report_stage.tcl for each corner and mode, FLOW_CORES sessions at a
+# time. $(1) is the database, $(2) the folder of reports and logs.
+ECO_REPORT_RUNS = $(foreach corner,slow fast,$(foreach mode,func shift capture,$(corner):$(mode)))
+
+define eco_stage_reports
+	@mkdir -p $(2)
+	echo $(ECO_REPORT_RUNS) | tr ' ' '\n' | xargs -P $(FLOW_CORES) -I RUN bash -c ' \
+	  IFS=: read corner mode <<< RUN; \
+	  WETHERBY_ROOT=$(CURDIR) WETHERBY_REPORTS=$(abspath $(2)) FLOW_HOME=$(FLOW_HOME) \
+	  WETHERBY_ODB=$(abspath $(1)) WETHERBY_SPEF=$(abspath $(dir $(1))6_final.spef) WETHERBY_STAGE=6_final WETHERBY_CORNER=$$corner WETHERBY_MODE=$$mode \
+	  /usr/bin/time -f "Elapsed time: %E. Peak memory: %MKB." \
+	  openroad -exit -no_splash -threads 1 flow/report_stage.tcl \
+	    > $(2)/6_9_report_stage_$${mode}_$$corner.log 2>&1 \
+	    || { echo "eco: report_stage.tcl $$corner $$mode failed"; exit 255; }'
+	grep -h '^report:' $(foreach run,$(ECO_REPORT_RUNS),$(2)/6_9_report_stage_$(lastword $(subst :, ,$(run)))_$(firstword $(subst :, ,$(run))).log)
+endef
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+eco: $(ECO_STAMPS)/eco-report.done
+
+$(ECO_STAMPS)/eco-before.done: $(ECO_STAMPS)/eco-before.sha
+	@$(eco_source_check)
+	$(call eco_stage_reports,$(ECO_SOURCE)/6_final.odb,$(ECO_REPORTS)/before)
+	touch $@
+
+$(ECO_STAMPS)/eco.done: $(ECO_STAMPS)/eco.sha
+	@$(eco_source_check)
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)/after $(ECO_REPORTS)/6_*
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	cp $(addprefix $(ECO_SOURCE)/,$(ECO_COPIED_FILES)) $(ECO_RESULTS)/
+	/usr/bin/time -f 'Elapsed time: %E. Peak memory: %MKB.' \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  WETHERBY_ECO_SOURCE=$(abspath $(ECO_SOURCE))
+	grep -h '^eco:' $(ECO_LOGS)/6_0_eco.log
+	$(ECO_ORFS) do-6_final.sdc do-6_report do-gds
+	touch $@
+
+$(ECO_STAMPS)/eco-report.done: $(ECO_STAMPS)/eco.done $(ECO_STAMPS)/eco-before.done $(ECO_STAMPS)/eco-report.sha
+	$(call eco_stage_reports,$(ECO_RESULTS)/6_final.odb,$(ECO_REPORTS)/after)
+	set -o pipefail; WETHERBY_ODB=$(abspath $(ECO_RESULTS)/6_final.odb) openroad -exit -no_init -no_splash \
+	  -threads 1 scripts/check_area.tcl | tee $(ECO_REPORTS)/after/6_9_check_area.log
+	touch $@
+
+.PHONY: eco
