@@ -184,6 +184,26 @@ column gives the router's remaining violations and the deck's markers.
      - -205.1 SS, -191.8 FF
      - 0
      - not run
+   * - cts-11
+     - as place-8, current flow (shift clocks balanced, scan_out fix)
+     - clock tree and repair (hold repair stopped at its bound)
+     - 100,342
+     - 14,453
+     - -23.0
+     - -106.5
+     - -46.1 capture SS; -42.5 FF
+     - not read
+     - not run
+   * - route-11
+     - tree of cts-11 (variant grtonly)
+     - global and detailed route, GDS, whole sign-off
+     - 100,342
+     - 14,453
+     - -269.8 (sign-off)
+     - not read
+     - -161.6 SS, -169.2 TT, -165.1 FF (sign-off)
+     - 0
+     - 8 router, 34,768 deck
 
 2 Records
 =========
@@ -204,3 +224,4 @@ The records of the runs that decided something follow.
 .. include:: cts-9.rst
 .. include:: route-9.rst
 .. include:: cts-10.rst
+.. include:: cts-11.rst

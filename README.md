@@ -9,30 +9,35 @@ from the receive port to the transmit ports. Software sets up the trees and
 reads counters over AHB-Lite on its own clock. The block is one flat level,
 `wetherby`, in ASAP7 at 1.0 GHz, with `SLOTS` = 32 slots of 2 KB.
 
-![Placement of wetherby, registers coloured by unit](runs/place-8.png)
+![Layout of wetherby at run route-11, registers coloured by unit](runs/route-11.png)
 
-Placement at run place-8: the four macro columns stand on the south edge,
+Layout at run route-11: the four macro columns stand on the south edge,
 with the receive unit (blue) and channel L's write path (purple) on the
 west, the slot table (red) across the north of the middle, the control
 registers (pink) in the middle, and the transmit unit (brown) in the east
 and reaching into the middle. Grey cells are logic that synthesis no longer
-names by unit.
+names by unit, and fill.
 
 **Status: not signed off.** The RTL is frozen at the commit "Present each
 transmit port from two output registers in turn": later RTL changes need a
-reason from a report, a review or a failing test. Its bench passes with full
-coverage, it places within 1 ps of setup at the slow corner (run place-8),
-and it has been taken through the clock tree and repair (runs cts-8 and
-cts-9). Global routing of the first tree overflowed; that of the second
-(cts-9) converged with no overflow, and its repair had not finished when
-this was written. No GDS has been streamed and
-no whole sign-off run has been made.
+reason from a report, a review or a failing test. The design has been
+routed and streamed, and the whole sign-off has run on it in both workload
+variants (run route-11, `FLOW_VARIANT=grtonly`). Function holds on the
+final netlist (gatesim, equiv, rtl and lvs pass, and every scan chain
+flushes), but the routed design misses setup by 270 ps and hold by 169 ps,
+857 pins exceed the slew limit at SS, the functional IR drop reaches 6.1%,
+and the grid's via arrays break the deck's V6 spacing. Every miss stands in
+`signoff/pending` with its figure. The variant grtonly leaves out the
+flow's repair after global route, which in run cts-9 had not finished
+after an hour; the ECO stage that is to repair the routed design (`make
+eco`) has not yet completed a run.
 
 The frozen RTL measures 11,481 um² of standard cells after synthesis
 (12,737 um² once every flip-flop is a scan flop) and 25,153 um² of macros.
 At 56% utilization and 1.2:1 this gives a core of 284.796 x 237.330 um and a
-die of 289.116 x 241.650 um, which `flow/config.mk` now fixes. After
-placement the cells cover 13,021 um² (run place-8).
+die of 289.116 x 241.650 um, which `flow/config.mk` fixes. After placement
+the cells cover 13,021 um² (run place-8), and 14,453 um² after the tree and
+its repair (run cts-11).
 
 ## Targets and results
 
@@ -47,18 +52,18 @@ on the committed RTL; flow figures from the runs recorded in
 | Throughput at fanouts 1, 3, 4, 8 | min(1, 2/F) | met within one slot of beats per window | bench `test=fanouts`, `test=odd_fanout` |
 | Throughput at fanouts 3 and 4, random lengths | 2/F | 0.6633 and 0.4992 (estimate) | `make model-test`, listed miss |
 | Coverage of lines and branches | 90% | 100% and 100% | `signoff run --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `signoff run --only lock,design,bench,coverage,mutants` on the final commit |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | sign-off run mutants-s3 |
 | Setup slack at SS, functional, after placement | -50 ps or better | -0.8 ps (3 endpoints) | place-8 |
-| Setup and hold, all modes and corners, routed | 0 | not routed; after the tree and repair -299 ps setup (func, SS, scan_in to a fabric scan input; -20 ps elsewhere) and -52 ps hold (capture, SS) | cts-9 |
-| Placed standard cells | about 50,000 | 86,272; 100,290 after the tree and repair | place-8, cts-9 |
-| Utilization at the outline | 56% | 56.9% placed, 59.0% after the tree | place-8, cts-9 |
+| Setup and hold, all modes and corners, routed | 0 | setup -270 ps (func, SS, 2,241 endpoints), output setup -124 ps; hold -162 ps at SS and -169 ps at TT and FF (up to 2,802 endpoints); capture and shift setup met | route-11, sign-off |
+| Placed standard cells | about 50,000 | 86,272; 100,342 after the tree and repair | place-8, cts-11 |
+| Utilization at the outline | 56% | 56.9% placed, 59.0% routed | place-8, route-11 (`make signoff-checks`) |
 | Outline | near 1.2:1 | 284.8 x 237.3 um core | place-8 |
-| Global-route overflow | 0 | 0 after placement; 28 gcells after the first tree (route stopped), 0 after the second | place-8, cts-8, cts-9 |
-| SLVT share | at most 28% of cells | 4.2% placed, 4.56% after the tree | place-8, cts-9 |
-| Hold-buffer share | under 8% of cell area | 5.05% (9,998 buffers; repair stopped at its bound) | cts-9 |
-| Static IR drop, both workloads | 2.4% | not run | |
-| Scan chains | 16, within 2% | 1,075 to 1,079 flops (0.37%) | place-8, cts-9, `make flow-check` |
-| Shift-edge offset between groups | 2.5 ns within 0.25 ns | 2,043 to 2,958 ps at SS over the four pairs | cts-9, listed miss |
+| Global-route overflow | 0 | 0 (9 min 25 s, 1,438 mm) | route-11 |
+| SLVT share | at most 28% of cells | 4.2% placed, 4.51% routed | place-8, route-11 |
+| Hold-buffer share | under 8% of cell area | 5.05% (10,003 buffers; repair stopped at its bound) | route-11 |
+| Static IR drop, both workloads | 2.4% | functional 6.12% VDD and 4.47% VSS (listed miss); scan shift 1.60% | route-11, sign-off |
+| Scan chains | 16, within 2% | 1,075 to 1,079 flops (0.37%); all 16 flush on the final netlist | place-8, route-11 |
+| Shift-edge offset between groups | 2.5 ns within 0.25 ns | 2,310 to 2,697 ps at SS after the tree; 2,125 to 2,813 ps at SS routed (listed miss) | cts-11, route-11 |
 | DRC, LVS | clean | not run | |
 
 The placed design is 73% over the planned 50,000 cells. `SLOTS` was set to 32,
@@ -75,9 +80,9 @@ no check fails on yet:
   so the groups are not contiguous regions. Nothing in the floorplan holds
   them there, and place-8 has not been measured for it.
 - At RTL no port belongs to shift group 2, so the bench cannot see a fault in
-  shift_clk2 alone. No gate-level simulation (the sign-off's gatesim) has run
-  yet, so the scan-fill workload and the test-mode captures are untried on a
-  stitched netlist.
+  shift_clk2 alone. The sign-off's gatesim runs the twelve bench runs on
+  the final netlist (all pass at route-11); the scan-fill workload has run
+  there only as the power workload of the shift variant.
 - When a tree-table write meets an allocation, the bench accepts either slot
   that the two masks allow. The three-removal and core-reset coverage tests
   are timed sweeps that an RTL pipeline change could move out of their
