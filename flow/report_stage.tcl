@@ -15,18 +15,8 @@ set nldm    $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set tag     [dict get {slow SS fast FF} $corner]
 file mkdir $reports
 
-# The kit's file dates, as the platform lists them
-foreach {family date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
-    foreach vt {RVT LVT SLVT} {
-        set files [glob -nocomplain $nldm/asap7sc7p5t_${family}_${vt}_${tag}_nldm_${date}.lib*]
-        if {[llength $files] != 1} {
-            error "report: [llength $files] Liberty files for $family $vt $tag"
-        }
-        read_liberty [lindex $files 0]
-    }
-}
-read_liberty $nldm/fakeram7_256x256.lib
-read_liberty $nldm/fakeram_256x64.lib
+source $root/scripts/clock_trees.tcl
+read_corner_liberty $nldm $tag
 read_db $::env(WETHERBY_ODB)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer M5
