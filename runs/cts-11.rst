@@ -49,6 +49,10 @@ misses, each in ``signoff/pending``::
     fail rule/M6.W.2: 547 of 'Max. vertical width of M6 : 640nm'
     fail rule/V6.S.1-2-3: 34221 of 'Min. spacing between V6 : 45nm'
     fail rules/Metal_Spacing/M4: 8
+    fail port_skew/func/SS/core_clk: 0.11206 ns (at most 0.05), ...; 1457 of 3188 port registers over
+    fail slew/func/TT: 288.26 ps (at most 60), ...; 374 of 17237 pins over
+    fail port_skew/capture/SS/shift_clk3: 0.74705 ns (at most 0.5), u_test.g_group[3].scan_enable_q$_DFF_P_/CLK at 0.2333, mean 0.9804
+    SIGNOFF FAIL wetherby-func (not signed off): 22 passed; failed: routing, ir, drc, slack, clocks, electrical
 
 Against route-9, setup at SS improved from -989 to -270 ps, hold from -692
 to -169 ps, and the pins over the slew limit from 3,854 to 857. The scan-
@@ -56,4 +60,5 @@ shift workload draws 44.2 mW and drops 1.60%. The project's own checks pass
 for chains, utilization (59.01%), SLVT (4.51%) and hold-buffer share
 (5.05%), and fail for the routed shift-edge offsets (2,125 to 2,813 ps at
 SS) and for the capture cycle of the scan simulation (9 of 16 chains shift
-out X).
+out X). The functional workload draws 124.7 mW. The run took 47 min on 10
+cores and renewed ``runs/signoff.csv``.

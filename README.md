@@ -25,8 +25,10 @@ routed and streamed, and the whole sign-off has run on it in both workload
 variants (run route-11, `FLOW_VARIANT=grtonly`). Function holds on the
 final netlist (gatesim, equiv, rtl and lvs pass, and every scan chain
 flushes), but the routed design misses setup by 270 ps and hold by 169 ps,
-857 pins exceed the slew limit at SS, the functional IR drop reaches 6.1%,
-and the grid's via arrays break the deck's V6 spacing. Every miss stands in
+857 pins exceed the slew limit at SS, registers on port paths are up to
+112 ps from the mean clock arrival against 50 ps, the functional IR drop
+reaches 6.1%, and the grid's via arrays break the deck's V6 spacing
+(SIGNOFF FAIL: routing, ir, drc, slack, clocks, electrical). Every miss stands in
 `signoff/pending` with its figure. The variant grtonly leaves out the
 flow's repair after global route, which in run cts-9 had not finished
 after an hour; the ECO stage that is to repair the routed design (`make
