@@ -5,8 +5,11 @@
 kind = "block"
 kit  = "asap7"
 
-# Planned size is about 50,000 placed cells; the ceiling is twice that,
-# because synthesis settings alone move the count by half.
+# The first estimate was about 50,000 placed cells. At the smallest slot
+# count (32) the design synthesizes to about 84,000 cells and places about
+# 86,000, and that is the planned size now. The ceiling stays at 100,000:
+# it sits above the planned size, and the check allows synthesis up to
+# one and a half times it.
 cells = 100000
 
 # ------------------------------------------------------------------------------
@@ -140,3 +143,27 @@ min    = 1000
 [[goal]]
 figure = "bench_max_first_beat_latency_cycles"
 max    = 12
+
+# Fanouts three and four with random lengths from one beat to a full slot,
+# full-rate receive, both transmit ports always ready and prompt
+# acknowledges. Above fanout two the transmit ports set the pace, so the
+# figure is the beats that both ports send over a window of at least 8,000
+# cycles after the slot table has filled, divided by the fanout, per 1,000
+# cycles and rounded to the nearest integer. The bound is 2000 / F.
+[[goal]]
+figure = "bench_rx_beats_per_kcycle_fanout3"
+min    = 666
+
+[[goal]]
+figure = "bench_rx_beats_per_kcycle_fanout4"
+min    = 500
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+# Fixed at RTL freeze from 56% utilization of the frozen standard-cell and
+# macro area on a core of 1.2:1: a core of 284.796 x 237.330 um and a die
+# of 289.116 x 241.650 um (69,864.9 um2).
+[[goal]]
+figure = "die_area_um2"
+max    = 69870
