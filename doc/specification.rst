@@ -271,13 +271,19 @@ its start.
 
 A port is ready for a copy while its engine is idle or on the last beat of its
 copy, and its next register is empty. A ready port takes the first offered
-copy whose read stream does not start in the bank that the other port reads
-next, and the first offered copy if there is none. A read stream starts in the
-chunk's start bank and moves one bank per cycle, so two streams that start
-apart never collide. Two streams in the same bank with different rows collide
-in every cycle until one port loses a cycle, and at odd fanouts with mixed
-chunk lengths the copy starts of one port kept landing on the other port's
-stream (Wetherby-RFE Design Review, case S3).
+copy whose read stream starts neither in the bank that the other port reads
+next nor in the bank after the write buffer's head, and the first offered copy
+if there is none. A read stream starts in the chunk's start bank and moves one
+bank per cycle, so two streams that start apart never collide. Two streams in
+the same bank with different rows collide in every cycle until one port loses
+a cycle, and at odd fanouts with mixed chunk lengths the copy starts of one
+port kept landing on the other port's stream (Wetherby-RFE Design Review, case
+S3). The write stream also moves one bank per cycle while it runs, and its
+head reaches the bank after its current one in the cycle of the new copy's
+first read. When the buffer is full that write goes ahead of the ports, so a
+copy that started there lost its first cycle. With the bank-stream rule alone,
+fanouts 3 and 4 with random lengths lost 0.2% and 0.1% of port cycles, mostly
+to such writes (section 14.2).
 
 When both ports are ready in the same cycle, they share the first offered
 chunk if it offers two copies, and each row is then read once for both ports.
@@ -1507,39 +1513,72 @@ Wetherby-RFE Interface Description, section 4, the allocation, the error
 table, the event rules with two events per beat, the copies expected per
 child and the counters. ``make model-test`` runs its tests.
 
-The same file holds a cycle estimate of the bank and port schedule: four
-single-ported banks with the start-bank mapping, a three-beat write buffer
-that writes ahead of the ports when full, two ports that take their banks
-first with alternating priority, one read feeding both ports on a shared
-row, oldest chunk first with the bank-stream rule, receive always valid,
-both ports always ready and prompt acknowledges. The estimate of receive
-beats per cycle over 18,000 cycles after 2,000 cycles of warm-up, from
-``python3 model/wetherby_model.py``, is given below. A target counts as
-reached when the estimate is within 0.0005 of it, because one beat in the
-window is 0.00006.
+The same file holds a cycle estimate of the bank and port schedule as the RTL
+runs it at 32 slots. It has four single-ported banks with the start-bank
+mapping, a three-beat write buffer that writes ahead of the ports when it is
+full and a beat arrives, two ports that take their banks first with
+alternating priority, and one read feeding both ports on a shared row. A
+port chooses its next copy in the cycle before that copy's first read, from
+the three oldest chunks that owe first copies, each offering up to three
+children as they were registered a cycle earlier. Receive is always valid,
+both ports are always ready and every child acknowledges at once.
+
+Up to fanout two the estimate is receive beats per cycle over 18,000 cycles
+after 2,000 cycles of warm-up. Above fanout two it is the beats sent by both
+ports divided by the fanout, per cycle, over 18,000 cycles from the first
+allocation that finds no free slot. A target counts as reached when the
+estimate is within 0.0005 of it, because one beat in the window is 0.00006.
+The estimates with the scheduler's rule of section 5, from
+``python3 model/wetherby_model.py``, are given below.
 
 ====== ============ ======== ======== =======
 Fanout Lengths      Target   Estimate Reached
 ====== ============ ======== ======== =======
 1      1, 5, random 1.0000   1.0000   yes
 2      1, 5, random 1.0000   1.0000   yes
-3      1            0.6667   0.6667   yes
+3      1            0.6667   0.6666   yes
 3      5            0.6667   0.6667   yes
 3      4 and 3      0.6667   0.6666   yes
-3      random       0.6667   0.6633   no
+3      random       0.6667   0.6665   yes
 4      1, 5         0.5000   0.5000   yes
-4      random       0.5000   0.4992   no
+4      random       0.5000   0.4998   yes
 8      1, 5         0.2500   0.2500   yes
 8      random       0.2500   0.2498   yes
 ====== ============ ======== ======== =======
 
+The sign-off figures at fanouts 3 and 4 with random lengths are the same
+ratio per 1,000 cycles, rounded to the nearest integer, with bounds of 666
+and 500. The table below gives them over 40,000 cycles for length seeds 1
+to 3, with the port reads that lost their bank to a write and to the other
+port, for each copy choice of ``--rule``. The rule ``oldest`` takes the first
+offered copy, ``stream`` adds the bank-stream rule, and ``write`` is the rule
+of section 5.
+
+====== ====== ============== ============= ============
+Rule   Fanout Per kcycle     Lost to write Lost to port
+====== ====== ============== ============= ============
+oldest 3      661.3 to 661.7 138 to 162    459 to 484
+oldest 4      499.0 to 499.2 40 to 56      82 to 106
+stream 3      665.2 to 665.4 107 to 126    43 to 50
+stream 4      499.5 to 499.6 50 to 70      9 to 12
+write  3      666.4 to 666.5 4 to 9        12 to 21
+write  4      499.9          7 to 10       4 to 11
+====== ====== ============== ============= ============
+
+With the bank-stream rule alone, fanout 3 misses its bound and fanout 4 is
+rounded to 499 or 500 over windows of 8,000 cycles, depending on the seed.
+Most of its lost reads go to writes that the full buffer forces ahead of the
+ports. The ports of one chunk
+start together only when both are ready in the same cycle, and a chunk
+offers only three children, so at fanout 4 with short chunks the ports fall
+out of step and choose alone. With the write rule the remaining loss is 0.1
+to 0.2 per 1,000 cycles, most of it between the ports. Copies handed to both
+ports in one cycle do not take the write into account, and a port takes a
+colliding copy when no offered copy is clear of both streams. The reference
+model's tests require the bound for seeds 1 to 3 over windows of 8,000
+cycles, and check that the bank-stream rule alone misses it at fanout 3.
 Without the bank-stream rule, lengths alternating 4 and 3 at fanout 3 give
-0.6562 (``--no-stream-rule``). With random lengths at fanouts 3 and 4 the
-estimate stays below the target by 0.5% and 0.2%. The losses are cycles in
-which a full write buffer writes ahead of a port, and cycles in which a port
-that lost its bank falls into the other port's stream. In a trial over
-40,000 cycles, a write buffer of 8 beats brought fanout 3 to 0.6660. These two cases are listed as expected
-failures in the reference model's tests.
+0.6562 (``--rule oldest``).
 
 14.3 Other checks
 -----------------

@@ -364,14 +364,29 @@ class Engine:
 # ------------------------------------------------------------------------------
 # Throughput estimator
 # ------------------------------------------------------------------------------
-# Cycle model of the bank and port schedule: four single-ported banks, a
-# three-beat write buffer, two ports that take their banks first with
-# alternating priority, one read feeding both ports on a shared row, and
-# the scheduler's bank-stream rule. Receive is always valid, both transmit
-# ports are always ready and every child acknowledges at once.
+# Cycle model of the bank and port schedule as the RTL runs it: four
+# single-ported banks, a three-beat write buffer whose head is the arriving
+# beat when it is empty and which writes ahead of the ports when it is full
+# and a beat arrives, two ports that take their banks first with alternating
+# priority, and one read feeding both ports on a shared row. A port chooses
+# its next copy in the cycle before that copy's first read, among the three
+# oldest chunks that owe first copies. Each of them offers up to three
+# children as the scheduler registered them a cycle earlier, less those
+# handed out in that cycle. Receive is always valid, both transmit ports are
+# always ready and every child acknowledges at once.
 WRITE_BUFFER      = 3
 WRITE_DELAY       = 2
 EGRESS_DELAY      = 3
+LOOKAHEAD         = 3
+OFFERS            = 3
+SLOTS             = 32
+
+# Copy choice of a port that is ready alone
+#   oldest   first candidate
+#   stream   first candidate that does not start in the other port's next bank
+#   write    first candidate that starts in neither the other port's next
+#            bank nor the bank after the write buffer's head
+RULES             = ("oldest", "stream", "write")
 
 
 @dataclass
@@ -379,7 +394,10 @@ class Chunk:
     slot: int
     start_bank: int
     length: int
-    children: list
+    children: int
+    held: int = 0
+    offered: int = 0
+    listed: bool = False
     received: int = 0
     written: int = 0
     copies_open: int = 0
@@ -390,6 +408,23 @@ class Chunk:
 class PortCopy:
     chunk: Chunk
     beat: int = 0
+
+    @property
+    def bank(self) -> int:
+        return (self.chunk.start_bank + self.beat) % BANKS
+
+    @property
+    def last(self) -> bool:
+        chunk = self.chunk
+        return chunk.written == chunk.length and self.beat == chunk.length - 1
+
+
+@dataclass
+class Schedule:
+    received: list
+    sent: list
+    filled: int
+    lost: list
 
 
 def chunk_lengths(pattern: str, beats_per_slot: int, seed: int):
@@ -405,10 +440,36 @@ def chunk_lengths(pattern: str, beats_per_slot: int, seed: int):
             yield int(pattern)
 
 
-def estimate_throughput(fanout: int, pattern: str, cycles: int = 20000,
-                        warmup: int = 2000, slots: int = 64, stream_rule: bool = True,
-                        seed: int = 1) -> float:
-    """Receive beats per cycle in steady state."""
+def first_of(candidates: list, keep) -> Chunk:
+    return next((chunk for chunk in candidates if keep(chunk)), None)
+
+
+def choose_alone(candidates: list, rule: str, other, write_bank) -> Chunk:
+    avoid = set()
+    if rule != "oldest" and other is not None:
+        avoid.add((other.bank + 1) % BANKS)
+    if rule == "write" and write_bank is not None:
+        avoid.add((write_bank + 1) % BANKS)
+    apart = [chunk for chunk in candidates if chunk.start_bank not in avoid]
+    return (apart or candidates)[0]
+
+
+def choose_together(candidates: list, rule: str) -> tuple:
+    first = candidates[0]
+    later = candidates[1:]
+    if first.offered >= 2:
+        return first, first
+    second = None
+    if rule != "oldest":
+        second = first_of(later, lambda chunk: chunk.start_bank != first.start_bank)
+    return first, second or (later[0] if later else None)
+
+
+def simulate(fanout: int, pattern: str, cycles: int, slots: int = SLOTS,
+             rule: str = "write", seed: int = 1) -> Schedule:
+    """Receive and transmit beats up to each cycle, the cycle the table filled
+    and the (cycle, holder) of every read that lost its bank."""
+    assert rule in RULES
     beats_per_slot = BUFFER_BEATS // slots
     rows_per_slot = beats_per_slot // BANKS
     lengths = chunk_lengths(pattern, beats_per_slot, seed)
@@ -421,100 +482,165 @@ def estimate_throughput(fanout: int, pattern: str, cycles: int = 20000,
     delay_line = []
     write_buffer = []
     ports = [None, None]
+    queued = [None, None]
     priority = 0
-    received = 0
+    received = [0] * (cycles + 1)
+    sent = [0] * (cycles + 1)
+    filled = None
+    lost = []
 
     def bank_row(chunk: Chunk, beat: int) -> tuple[int, int]:
         return ((chunk.start_bank + beat) % BANKS,
                 chunk.slot * rows_per_slot + beat // BANKS)
 
-    def next_read(port: int):
-        copy = ports[port]
-        if copy is None or copy.beat >= copy.chunk.written:
-            return None
-        return bank_row(copy.chunk, copy.beat)
+    def hand_out(port: int, chunk: Chunk) -> None:
+        chunk.children -= 1
+        chunk.offered -= 1
+        chunk.copies_open += 1
+        queued[port] = PortCopy(chunk)
 
     for cycle in range(cycles):
+        received[cycle + 1] = received[cycle]
+        sent[cycle + 1] = sent[cycle]
+
         # Receive and allocation
         if receiving is None:
             free = [s for s in range(slots) if not allocated[s] and free_at[s] <= cycle]
             if free:
-                slot = free[0]
-                allocated[slot] = True
-                receiving = Chunk(slot=slot, start_bank=next_bank, length=next(lengths),
-                                  children=list(range(fanout)))
+                allocated[free[0]] = True
+                receiving = Chunk(slot=free[0], start_bank=next_bank, length=next(lengths),
+                                  children=fanout)
                 chunks.append(receiving)
+            elif filled is None:
+                filled = cycle
         if receiving is not None:
             delay_line.append((cycle + WRITE_DELAY, receiving, receiving.received))
             receiving.received += 1
+            received[cycle + 1] += 1
             next_bank = (next_bank + 1) % BANKS
-            if cycle >= warmup:
-                received += 1
             if receiving.received == receiving.length:
                 receiving = None
 
-        # Copy starts, oldest chunk first, spread over both ports
-        for port in (0, 1):
-            if ports[port] is not None:
-                continue
-            other = next_read(1 - port)
-            candidates = [c for c in chunks if c.children]
-            choice = candidates[0] if candidates else None
-            if stream_rule and other is not None:
-                for chunk in candidates:
-                    if bank_row(chunk, 0)[0] != other[0] or bank_row(chunk, 0) == other:
-                        choice = chunk
-                        break
-            if choice is not None:
-                choice.children.pop(0)
-                choice.copies_open += 1
-                ports[port] = PortCopy(choice)
+        # Write buffer head
+        arrival = None
+        if delay_line and delay_line[0][0] <= cycle:
+            arrival = delay_line.pop(0)[1:]
+        head = write_buffer[0] if write_buffer else arrival
+        write_bank = None if head is None else bank_row(*head)[0]
+        force = arrival is not None and len(write_buffer) == WRITE_BUFFER
+
+        # Copy hand-out to ports that are idle or on their last beat
+        ready = [queued[port] is None and (ports[port] is None or ports[port].last)
+                 for port in (0, 1)]
+        for chunk in chunks:
+            chunk.held = chunk.children
+        listed = [chunk for chunk in chunks if chunk.listed][:LOOKAHEAD]
+        candidates = [chunk for chunk in listed if chunk.offered]
+        if candidates and ready[0] and ready[1]:
+            first, second = choose_together(candidates, rule)
+            hand_out(0, first)
+            if second is not None:
+                hand_out(1, second)
+        elif candidates:
+            for port in (0, 1):
+                if ready[port]:
+                    choice = choose_alone(candidates, rule, ports[1 - port], write_bank)
+                    hand_out(port, choice)
+
+        # Offers of the next cycle, from this cycle's children less those
+        # handed out in it
+        for chunk in chunks:
+            chunk.offered = min(OFFERS, chunk.held) - (chunk.held - chunk.children)
+            chunk.listed = chunk.held > 0
 
         # Bank arbitration
         taken = {}
-        wrote = False
-        if len(write_buffer) == WRITE_BUFFER:
-            chunk, beat = write_buffer[0]
-            taken[bank_row(chunk, beat)[0]] = ("write", None)
-            wrote = True
+        if force:
+            taken[write_bank] = "write"
         for port in (priority, 1 - priority):
-            request = next_read(port)
-            if request is None:
+            copy = ports[port]
+            if copy is None or copy.beat >= copy.chunk.written:
                 continue
-            bank, row = request
-            holder = taken.get(bank)
-            if holder is None or holder == ("read", row):
-                taken[bank] = ("read", row)
-                copy = ports[port]
-                copy.beat += 1
-                if copy.beat == copy.chunk.length:
-                    copy.chunk.copies_open -= 1
-                    copy.chunk.last_read = cycle
-                    ports[port] = None
-        if not wrote and write_buffer:
-            chunk, beat = write_buffer[0]
-            if bank_row(chunk, beat)[0] not in taken:
-                wrote = True
-        if wrote:
-            chunk, beat = write_buffer.pop(0)
-            chunk.written += 1
+            bank, row = bank_row(copy.chunk, copy.beat)
+            if taken.get(bank, row) != row:
+                lost.append((cycle, "write" if taken[bank] == "write" else "port"))
+                continue
+            taken[bank] = row
+            sent[cycle + 1] += 1
+            copy.beat += 1
+            if copy.beat == copy.chunk.length:
+                copy.chunk.copies_open -= 1
+                copy.chunk.last_read = cycle
+                ports[port] = None
         priority ^= 1
 
-        # Write buffer fill
-        while delay_line and delay_line[0][0] <= cycle:
-            _, chunk, beat = delay_line.pop(0)
-            write_buffer.append((chunk, beat))
+        # Write, then the arriving beat joins the buffer
+        if head is not None and (force or write_bank not in taken):
+            chunk, _ = head
+            chunk.written += 1
+            if write_buffer:
+                write_buffer.pop(0)
+            else:
+                arrival = None
+        if arrival is not None:
+            write_buffer.append(arrival)
         assert len(write_buffer) <= WRITE_BUFFER
+
+        # Next copies load into idle engines
+        for port in (0, 1):
+            if ports[port] is None and queued[port] is not None:
+                ports[port] = queued[port]
+                queued[port] = None
 
         # Slot free once the last beat has passed egress
         for chunk in list(chunks):
-            if (chunk.received == chunk.length and chunk.written == chunk.length
-                    and not chunk.children and chunk.copies_open == 0):
+            if (chunk.written == chunk.length and not chunk.children
+                    and chunk.copies_open == 0):
                 allocated[chunk.slot] = False
                 free_at[chunk.slot] = max(cycle, chunk.last_read + EGRESS_DELAY) + 1
                 chunks.remove(chunk)
 
-    return received / (cycles - warmup)
+    return Schedule(received=received, sent=sent, filled=filled, lost=lost)
+
+
+# Up to fanout two the figure is receive beats per cycle after a warm-up.
+# Above fanout two the ports set the pace once the slot table has filled, and
+# the beats that the table holds drift with mixed lengths, so the figure is
+# the beats that both ports send divided by the fanout, per cycle, from the
+# first allocation that finds no free slot.
+WARMUP            = 2000
+FILL_LIMIT        = 20000
+
+
+def transmit_window(fanout: int, pattern: str, window: int, slots: int = SLOTS,
+                    rule: str = "write", seed: int = 1) -> tuple[float, dict]:
+    """Beats sent per cycle over the fanout, and reads lost to each holder."""
+    schedule = simulate(fanout, pattern, FILL_LIMIT + window, slots, rule, seed)
+    if schedule.filled is None or schedule.filled >= FILL_LIMIT:
+        raise RuntimeError(f"slot table never filled at fanout {fanout}, lengths {pattern}")
+    start = schedule.filled
+    rate = (schedule.sent[start + window] - schedule.sent[start]) / (fanout * window)
+    lost = {"write": 0, "port": 0}
+    for cycle, holder in schedule.lost:
+        if start <= cycle < start + window:
+            lost[holder] += 1
+    return rate, lost
+
+
+def estimate_throughput(fanout: int, pattern: str, window: int = 18000, slots: int = SLOTS,
+                        rule: str = "write", seed: int = 1) -> float:
+    """Receive beats per cycle in steady state, from the ports above fanout two."""
+    if fanout <= 2:
+        schedule = simulate(fanout, pattern, WARMUP + window, slots, rule, seed)
+        return (schedule.received[WARMUP + window] - schedule.received[WARMUP]) / window
+    return transmit_window(fanout, pattern, window, slots, rule, seed)[0]
+
+
+def transmit_figure(fanout: int, pattern: str, window: int = 8000, slots: int = SLOTS,
+                    rule: str = "write", seed: int = 1) -> int:
+    """The sign-off figure above fanout two, per 1,000 cycles and rounded."""
+    assert fanout > 2
+    return int(1000 * estimate_throughput(fanout, pattern, window, slots, rule, seed) + 0.5)
 
 
 # One beat of a window of 18,000 cycles is 0.00006, so a shortfall above
@@ -523,14 +649,14 @@ def reached_target(measured: float, target: float) -> bool:
     return measured >= target - 0.0005
 
 
-def throughput_table(stream_rule: bool = True) -> list:
+def throughput_table(rule: str = "write") -> list:
     rows = []
     for fanout in (1, 2, 3, 4, 8):
         for pattern in ("1", "5", "random", "alternating"):
             if pattern == "alternating" and fanout != 3:
                 continue
             target = min(1.0, 2.0 / fanout)
-            measured = estimate_throughput(fanout, pattern, stream_rule=stream_rule)
+            measured = estimate_throughput(fanout, pattern, rule=rule)
             rows.append((fanout, pattern, target, measured))
     return rows
 
@@ -539,14 +665,27 @@ def throughput_table(stream_rule: bool = True) -> list:
 # ------------------------------------------------------------------------------
 def main() -> None:
     parser = argparse.ArgumentParser(description="Wetherby-RFE reference model")
-    parser.add_argument("--no-stream-rule", action="store_true",
-                        help="start copies oldest first without the bank-stream rule")
+    parser.add_argument("--rule", choices=RULES, default="write",
+                        help="copy choice of a port that is ready alone")
+    parser.add_argument("--window", type=int, default=40000,
+                        help="cycles of the transmit figure's window")
     arguments = parser.parse_args()
 
     print(f"{'fanout':>6} {'lengths':>12} {'target':>8} {'estimate':>9}  reached")
-    for fanout, pattern, target, measured in throughput_table(not arguments.no_stream_rule):
+    for fanout, pattern, target, measured in throughput_table(arguments.rule):
         reached = "yes" if reached_target(measured, target) else "no"
         print(f"{fanout:>6} {pattern:>12} {target:>8.4f} {measured:>9.4f}  {reached}")
+
+    print()
+    print(f"{'fanout':>6} {'lengths':>12} {'seed':>5} {'window':>7} {'bound':>6} {'rate':>8}"
+          f" {'figure':>7} {'lost to write':>14} {'lost to port':>13}")
+    for fanout in (3, 4):
+        for seed in (1, 2, 3):
+            rate, lost = transmit_window(fanout, "random", arguments.window, rule=arguments.rule,
+                                         seed=seed)
+            print(f"{fanout:>6} {'random':>12} {seed:>5} {arguments.window:>7} {2000 // fanout:>6}"
+                  f" {1000 * rate:>8.2f} {int(1000 * rate + 0.5):>7} {lost['write']:>14}"
+                  f" {lost['port']:>13}")
 
 
 if __name__ == "__main__":

@@ -133,6 +133,7 @@ module wetherby_forward_scheduler
   logic [PORTS-1:0]                         grant;
   logic [PORTS-1:0]                         contend;
   logic                                     write_request;
+  logic [1:0]                               write_next;
   logic                                     clash;
 
   logic [SLOT_BITS-1:0]                     replay_slot_q;
@@ -318,9 +319,13 @@ module wetherby_forward_scheduler
   // ==========================================================================
 
   // A port that takes a copy alone takes the first candidate whose first bank
-  // is not the one the other port reads next, because bank streams advance
-  // together and two streams that start apart never collide. Replays come
-  // first, then chunks in allocation order.
+  // is neither the one the other port reads next nor the one after the write
+  // buffer's head, because bank streams advance together and two streams
+  // that start apart never collide. The write's bank counts because a full
+  // buffer writes ahead of the ports, and the port that starts in its bank
+  // loses a cycle. Replays come first, then chunks in allocation order.
+  assign write_next = head_bank + 2'd1;
+
   for (genvar p = 0; p < PORTS; p++) begin : g_alone
     logic [1:0]            other_bank;
     logic [CANDIDATES-1:0] apart;
@@ -329,7 +334,8 @@ module wetherby_forward_scheduler
 
     always_comb begin
       for (int k = 0; k < CANDIDATES; k++) begin
-        apart[k] = offered[k] & (!busy[1-p] | (candidate_bank_q[k] != other_bank));
+        apart[k] = offered[k] & (!busy[1-p] | (candidate_bank_q[k] != other_bank))
+                 & !(write_request & (candidate_bank_q[k] == write_next));
       end
     end
 
