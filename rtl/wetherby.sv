@@ -85,8 +85,8 @@ module wetherby
   // are in group 0, and the bits of channel H's write data register below
   // HIGH_SPLIT in group 1. Both are set for SLOTS = 32 from the synthesized
   // flip-flop counts.
-  localparam int LOW_SLOTS  = 29;
-  localparam int HIGH_SPLIT = 166;
+  localparam int LOW_SLOTS  = 30;
+  localparam int HIGH_SPLIT = 216;
 
   // Shift groups: 0 receive and channel L, 1 middle, 2 channel H and the
   // transmit queues, 3 transmit.
@@ -464,6 +464,7 @@ module wetherby
     .clock              (group_clock[1]),
     .reset              (group_reset[1]),
     .scan_enable        (group_scan_enable[1]),
+    .test_mode          (test_mode),
     .clock_low          (group_clock[0]),
     .scan_enable_low    (group_scan_enable[0]),
     .clock_high         (group_clock[2]),

@@ -13,6 +13,7 @@ module wetherby_chunk_buffer
   input  logic                                clock,
   input  logic                                reset,
   input  logic                                scan_enable,
+  input  logic                                test_mode,
 
   // Channel L (data bits 0 to 255, check macros of banks 0 and 2)
   input  logic                                clock_low,
@@ -338,6 +339,7 @@ module wetherby_chunk_buffer
 
     wetherby_sram_data u_low (
       .clock      (clock_low),
+      .test_mode  (test_mode),
       .enable     (low_enable_q[b]),
       .write      (low_write_q[b]),
       .address    (low_address_q[b]),
@@ -347,6 +349,7 @@ module wetherby_chunk_buffer
 
     wetherby_sram_data u_high (
       .clock      (clock_high),
+      .test_mode  (test_mode),
       .enable     (high_enable_q[b]),
       .write      (high_write_q[b]),
       .address    (high_address_q[b]),
@@ -356,6 +359,7 @@ module wetherby_chunk_buffer
 
     wetherby_sram_check u_check (
       .clock      (LOW_CHECK ? clock_low : clock_high),
+      .test_mode  (test_mode),
       .enable     (LOW_CHECK ? low_enable_q[b] : high_enable_q[b]),
       .write      (LOW_CHECK ? low_write_q[b] : high_write_q[b]),
       .address    (LOW_CHECK ? low_address_q[b] : high_address_q[b]),

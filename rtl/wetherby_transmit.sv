@@ -155,13 +155,15 @@ module wetherby_transmit
       );
     end
 
-    // The data and check bits of each entry and the write pointer are
-    // clocked with shift group 2, which holds the west part of the east
-    // region, so that the shift groups are of equal size.
+    // The data and check bits of each entry, their output selects and the
+    // write pointer are clocked with shift group 2, which holds the west
+    // part of the east region, so that the shift groups are of equal size.
+    // The output select has a copy for each 72 of these bits.
     wetherby_skid_buffer #(
-      .WIDTH       (QUEUE_WIDTH),
-      .DEPTH       (QUEUE_DEPTH),
-      .WRITE_WIDTH (ROW_WIDTH)
+      .WIDTH         (QUEUE_WIDTH),
+      .DEPTH         (QUEUE_DEPTH),
+      .WRITE_WIDTH   (ROW_WIDTH),
+      .SELECT_COPIES (LANES)
     ) u_queue (
       .clock             (clock),
       .reset             (reset),
