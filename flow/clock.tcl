@@ -18,7 +18,7 @@ set block      [ord::get_db_block]
 set units      [$block getDbUnitsPerMicron]
 set sram_lead  40.0
 set sram_reach 200.0
-set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 
 # The port budgets count from the mean clock arrival at the registers, which
 # exists only after the tree is built, so the constraints are read again here
@@ -239,6 +239,10 @@ write_db $::env(RESULTS_DIR)/4_1_pre_repair.odb
 # allows with the smallest buffer.
 # WETHERBY_CTS_REPAIR=0 leaves repair out, for a quick look at the tree.
 if {![info exists ::env(WETHERBY_CTS_REPAIR)] || $::env(WETHERBY_CTS_REPAIR)} {
+    # The chains were stitched again above, and their new long nets would
+    # otherwise reach global route with slew misses, where each repair
+    # reroutes a net and took an hour without ending (variant base).
+    repair_design_helper
     repair_timing_helper -setup -max_iterations 100
     if {[catch {repair_timing_helper -hold -max_buffer_percent 10} message]} {
         puts "clock: hold repair stopped: $message"

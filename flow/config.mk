@@ -23,8 +23,10 @@ export ADDITIONAL_LIBS  = $(foreach name,$(FAKERAM_NAMES),$(PLATFORM_DIR)/lib/NL
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
-# The first Vt named gives the flip-flops and clock buffers.
-export ASAP7_USE_VT        = RVT LVT SLVT
+# The first Vt named gives the flip-flops and clock buffers. LVT takes the
+# tree's insertion and its spread between corners down from RVT's (run
+# route-11 had 624 to 842 ps at SS in RVT).
+export ASAP7_USE_VT        = LVT RVT SLVT
 export CORNER              = WC
 export SYNTH_HDL_FRONTEND  = slang
 export SYNTH_HIERARCHICAL  = 0
@@ -80,6 +82,7 @@ export MAX_ROUTING_LAYER       = M7
 # ------------------------------------------------------------------------------
 export PRE_IO_PLACEMENT_TCL    = $(WETHERBY_ROOT)/flow/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(WETHERBY_ROOT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL   = $(WETHERBY_ROOT)/flow/transmit_edge.tcl
 export IO_PLACER_H             = M4
 export IO_PLACER_V             = M5
 export PLACE_DENSITY           = 0.62
@@ -93,14 +96,20 @@ export SKIP_REPORT_METRICS     = 1
 # CTS_ARGS replaces the flow's own tree options, so all are given. The tree
 # is built without the default non-default rule, with which repair after the
 # tree can stop with ODB-0445.
+# Tree buffers that land on a macro are legalized beside its column, up to
+# 100 um from their leaves (route-11: 288 ps of clock slew on transmit queue
+# leaves east of column D), so the builder keeps them off the macros.
 export CTS_ARGS                = -sink_clustering_enable -repair_clock_nets -balance_levels \
-                                 -apply_ndr none -buf_list BUFx12_ASAP7_75t_R
+                                 -obstruction_aware -sink_clustering_max_diameter 30 \
+                                 -apply_ndr none -buf_list BUFx12_ASAP7_75t_L
 # A hold margin of 20 ps called for over 15,000 buffers after the tree
 # without converging (variant gates), most of them on scan inputs between
 # neighbouring leaves; 10 ps covers the change from estimated to extracted
 # parasitics.
 export HOLD_SLACK_MARGIN       = 10
 export SETUP_SLACK_MARGIN      = 0
+export SLEW_MARGIN             = 15
+export CAP_MARGIN              = 15
 
 # Setup repair after the tree takes about 12 s an iteration at this size, so
 # only the worst 5% of failing endpoints are worked beyond the worst path.

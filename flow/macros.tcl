@@ -4,7 +4,9 @@
 # Columns A and C face channels L and H with their pins east (MY); B and D
 # face them with their pins west (R0). Each column stacks its two data macros
 # from the south core edge, lower bank first, with the check macro on top
-# against the channel.
+# against the channel. The upper macro's lowest read_data pin lies 0.02 um
+# above its bottom edge, so abutted macros break M4 spacing at that pin, hence
+# the gap of flow/setup.tcl between them.
 
 source $::env(WETHERBY_ROOT)/flow/setup.tcl
 
@@ -36,10 +38,10 @@ foreach inst [$block getInsts] {
     set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
 
     if {$half eq "check"} {
-        set y [expr {$core_y0 + 2 * [$data_master getHeight] / double($dbu)}]
+        set y [expr {$core_y0 + 2 * ([$data_master getHeight] / double($dbu) + $stack_gap)}]
         set x [expr {$orientation($col) eq "MY" ? $x1 - $width : $x0}]
     } else {
-        set y [expr {$core_y0 + ($bank % 2) * $height}]
+        set y [expr {$core_y0 + ($bank % 2) * ($height + $stack_gap)}]
         set x $x0
     }
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation($col)

@@ -36,18 +36,19 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.700
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 3.8   -pitch 10.8 -offset 2.749
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 3.8   -pitch 10.8 -offset 2.700
+add_pdn_stripe -grid core -layer M8 -width 1.96  -spacing 3.44  -pitch 10.8 -offset 2.749
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.1   -pitch 5.4  -offset 2.700
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8}
+# The stacks' M6 pads must stay under 0.64 um tall and their V6 cuts 45 nm
+# apart, hence the row limit and the cut pitch
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 7
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# pdngen's default V6 arrays break the cut spacing rule, hence the pitch
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # ------------------------------------------------------------------------------
 # Macro grid
@@ -62,13 +63,20 @@ add_pdn_connect -grid macros -layers {M4 M5}
 # Routing obstructions over the columns and channels, one per M6 strap pair,
 # stop the M6 straps there while ORFS builds the grid. They leave the M8
 # rows free, so that the M5-to-M8 via stacks still pass. flow/pdn_finish.tcl
-# removes them, and signals can then use M6 across the band.
+# removes them, and signals can then use M6 across the columns. The middle
+# region between columns B and C keeps its straps.
 set m6       [[ord::get_db_tech] findLayer M6]
 set m6_pitch 5.4
 set m6_pair  {0.413 1.285}
-for {set y [expr {$core_y0}]} {$y < $core_y1} {set y [expr {$y + $m6_pitch}]} {
-    lassign $m6_pair low high
-    odb::dbObstruction_create $block $m6 \
-        [expr {round($band_x0 * $dbu)}] [expr {round(($y + $low) * $dbu)}] \
-        [expr {round($band_x1 * $dbu)}] [expr {min(round(($y + $high) * $dbu), [$core yMax])}]
+set m6_spans [list \
+    [list $band_x0 [expr {[lindex $region(B) 1] + $halo}]] \
+    [list [expr {[lindex $region(C) 0] - $halo}] $band_x1]]
+foreach span $m6_spans {
+    lassign $span x0 x1
+    for {set y $core_y0} {$y < $core_y1} {set y [expr {$y + $m6_pitch}]} {
+        lassign $m6_pair low high
+        odb::dbObstruction_create $block $m6 \
+            [expr {round($x0 * $dbu)}] [expr {round(($y + $low) * $dbu)}] \
+            [expr {round($x1 * $dbu)}] [expr {min(round(($y + $high) * $dbu), [$core yMax])}]
+    }
 }

@@ -62,8 +62,10 @@ foreach {name width gap} [list \
     set x [expr {$x + $width + $gap}]
 }
 
-# Columns hold two data macros and one check macro each, flush with the south
-# core edge. The check macro sits on top, against the channel side.
-set column_height [expr {(2 * [$data_master getHeight] + [$check_master getHeight]) / double($dbu)}]
+# Columns hold two data macros and one check macro each, from the south core
+# edge up, two rows apart. The check macro sits on top, against the channel
+# side.
+set stack_gap     0.54
+set column_height [expr {(2 * [$data_master getHeight] + [$check_master getHeight]) / double($dbu) + 2 * $stack_gap}]
 set band_x0 [expr {[lindex $region(A) 0] - $halo}]
 set band_x1 [expr {[lindex $region(D) 1] + $halo}]

@@ -106,6 +106,15 @@ foreach {tree mux_name clock} $shift_trees {
             }
         }
     }
+
+    # The group's scan-enable register moves behind the buffers too, or it
+    # launches the enable tree ahead of the group's flops by the whole string.
+    if {[regexp {^group(\d)$} $tree -> group]} {
+        set enable [find_instance $block "u_test.g_group\[$group\].scan_enable_q\$_DFF_P_"]
+        set enable_clock [$enable findITerm CLK]
+        $enable_clock disconnect
+        $enable_clock connect [$pin getNet]
+    }
     puts [format "shift: %-7s middle %7.1f ps, target %7.1f ps, %2d buffers, %+6.1f ps at %s" \
         $tree [dict get $shift_middle $tree] $shift_target $count $added $pin_name]
 }

@@ -43,7 +43,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 SYNTH_INPUTS      = $(VERILOG_FILES) flow/config.mk constraints/wetherby_flow.sdc
 FLOORPLAN_INPUTS  = flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl \
                     flow/tapcell.tcl flow/pdn.tcl flow/pdn_finish.tcl flow/scan.tcl
-PLACE_INPUTS      = flow/pins.tcl flow/scan_stitch.tcl
+PLACE_INPUTS      = flow/pins.tcl flow/scan_stitch.tcl flow/transmit_edge.tcl
 PLACE_REPORT_INPUTS = flow/report_place.tcl constraints/wetherby_func.sdc constraints/wetherby_capture.sdc
 
 define content_stamp

@@ -177,8 +177,8 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     lassign $region($col) x0 x1
     set bottom [expr {[microns [$box yMin]] - $core_y0}]
-    set expected_bottom [expr {$half eq "check" ? 2 * [microns [$data_master getHeight]] \
-                                                : ($bank % 2) * [microns [$data_master getHeight]]}]
+    set expected_bottom [expr {$half eq "check" ? 2 * ([microns [$data_master getHeight]] + $stack_gap) \
+                                                : ($bank % 2) * ([microns [$data_master getHeight]] + $stack_gap)}]
     set channel_side [expr {$orientation($col) eq "MY" ? [microns [$box xMax]] - $x1 : [microns [$box xMin]] - $x0}]
     if {abs($channel_side) > 0.1 || abs($bottom - $expected_bottom) > 0.1} {
         lappend placement_faults [format "%s at (%.2f, %.2f) off column %s" $name \
