@@ -54,7 +54,8 @@ The findings are listed below. Testbench runs are named by their plusargs.
        goes first only when full, and one read serves both ports on the same
        row (section 4.2).
      - test=fanouts, test=odd_fanout
-     - Passes within one slot of beats per window (make bench)
+     - Passes within one slot of beats per window (make bench). Fanouts 3
+       and 4 with random lengths are sign-off goals, see S3.
    * - R3
      - One event per cycle cannot return two acknowledges for each one-beat
        chunk at fanout two.
@@ -115,8 +116,17 @@ The findings are listed below. Testbench runs are named by their plusargs.
      - Each group's scan enable comes from a flip-flop on its own shift clock,
        and the tester changes scan_en one shift cycle ahead, which gives each
        enable tree a 10 ns cycle (section 8.4).
-     - Scan shift simulation, capture-mode timing of the sign-off run
-     - Open: scan shift simulation not written; capture mode met setup at place-3
+     - Scan shift simulation (scripts/scan_flush.py, job scan-sim of make
+       signoff-checks), capture-mode timing of the sign-off run
+     - Open. The scan shift simulation flushes all 16 chains on the final
+       netlist of route-11. Its capture run shifted out X on 9 chains,
+       because the macros' unknown read data was captured. The SRAM
+       wrappers now present zero read data in test mode (section 4.3),
+       which has not yet been simulated on a netlist. Capture setup was met
+       at route-11, but group 3's scan-enable register was clocked 747 ps
+       ahead of the mean arrival of shift_clk3 at SS, against a port skew
+       bound of 500 ps. It is now clocked behind the shift delay string
+       (section 8.2), which no routed run has measured yet.
    * - R9
      - The macro columns can be crossed only on M6, because M5 and M7 run
        north to south.
@@ -180,10 +190,16 @@ The findings are listed below. Testbench runs are named by their plusargs.
        0.667.
      - high, the stated throughput is missed, as in R2
      - Among the offered copies the scheduler takes one whose bank stream
-       does not meet the other port's stream, or shares the other port's row
-       (section 5).
-     - test=odd_fanout, test=fanouts
-     - Bench passes within one slot of beats; model estimate 0.6633 at F=3 and 0.4992 at F=4 with random lengths: open
+       does not meet the other port's stream, or shares the other port's row.
+       A port that takes a copy alone also avoids a start in the bank after
+       the write buffer's head (section 5).
+     - test=odd_fanout, test=fanouts, sign-off goals at fanouts 3 and 4,
+       reference model (make model-test)
+     - The bank-stream rule alone gave 0.6633 at F=3 and 0.4992 at F=4 with
+       random lengths in the reference model. With the write-buffer rule the
+       bench (make bench, runs odd_fanout and fanouts) reaches 666 or 667
+       and 500 per 1,000 cycles, against bounds of 666 and 500. The model
+       figures are in section 14.2.
    * - S4
      - After a core reset, events from before the reset can match new chunks.
      - Generations restart at the reset, so a stale acknowledge can carry the
@@ -205,7 +221,8 @@ The findings are listed below. Testbench runs are named by their plusargs.
        test_clk, raises test_mode and restarts it, so the first edge produces
        shift_clk0 (section 8.3).
      - Scan shift simulation
-     - Fixed in RTL; scan shift simulation not written
+     - Fixed in RTL. The scan shift simulation enters test mode in that
+       order and flushes all 16 chains on the final netlist of route-11.
    * - S6
      - The slot table merged one event per cycle while the event port
        delivers two.

@@ -245,6 +245,18 @@ the write gives way to them until the buffer is full. The check macros of banks
 selects between its two check macros for each port, and the east region selects
 between the channels.
 
+4.3 Read data in test mode
+--------------------------
+
+While test_mode is 1 the wrappers wetherby_sram_data and wetherby_sram_check
+present zero read data to the logic. The macro models leave their output
+unknown in a capture cycle, and on the final netlist of run route-11 the
+crossbar and transmit queue registers captured it, so 9 of the 16 chains
+shifted out unknown values after one capture cycle. In functional mode each
+read data bit passes one extra gate. Zero data with zero check bits is a valid
+codeword, so a beat read in test mode passes the egress check without a
+correction or an error count.
+
 5 Forward scheduler
 ===================
 
@@ -310,6 +322,17 @@ empty. The two output registers are loaded in turn from the syndrome
 register, which moves on whenever the output register next in turn is empty,
 and are presented at the port in turn. txN_tready therefore moves only their
 valid bits and the pointer that selects the presented one.
+
+Each port's queue (u_transmit.g_port[p].u_queue, three entries) chooses its
+output with a registered one-hot select of four bits, one for each entry and
+one for the pass-through, loaded from the next cycle's count and read pointer.
+The select is kept in nine copies per port, each clocked with the entry bits
+that it selects. Eight copies select 72 bits each of data and check bits on
+shift group 2's clock, and one selects the 74 bits of tag, syndrome and parity
+(at ``SLOTS`` = 32) on group 3's clock. The copies carry the keep attribute,
+because synthesis would otherwise merge them. With a single read pointer the
+select of the 576-bit stage passed through four buffers, which took 433 ps of
+the worst functional setup path of run route-11.
 
 Beat k is the last beat of the copy when the engine has seen the end of writing
 and k is the only written beat not yet read. The slot's final beat waits for
@@ -608,18 +631,32 @@ match in shift, and the remaining offset error comes from the divider
 registers, their buffers and the muxes. Each shift clock must close hold in
 shift on its own tree.
 
+The tree builder balances the group trees for core_clk only, and in run cts-9
+the shift-edge offsets missed for that reason. Since run cts-10 each shift
+clock passes a string of delay buffers ahead of its root mux, which brings the
+middle of every tree's late arrivals to the latest tree's. Each group's
+scan-enable flip-flop (section 8.4) is clocked from the end of its string. In
+run route-11 it was clocked ahead of the string, and group 3's register was
+clocked 747 ps ahead of the mean arrival of shift_clk3 at SS.
+
+The flip-flops and the clock-tree buffers (BUFx12) are LVT, because the first
+threshold voltage named in ASAP7_USE_VT (LVT RVT SLVT) gives both. LVT lowers
+the insertion delay of the trees and its spread between corners compared with
+RVT. No tree built with this setting has been measured yet.
+
 In capture a functional path from one group to the next (0 to 1, 1 to 2, 2 to 3
 and 3 to 0) has 2.5 ns, and a path in the other direction has 7.5 ns. Hold
 between groups has at least 2.5 ns from the stagger.
 
 Some registers are clocked with a neighbouring group's clock so that the groups
 are of equal size (section 10). They add functional paths between group trees,
-among them the group 1 bits of channel H's write data register to the macros
-on group 2's clock, the group 2 bits of the transmit queue to the group 3
-syndrome register, and the group 0 chunk fields to the transmit and repair
-units. In functional mode these are core_clk paths between two trees and see
-the whole skew between them, so the trees must be balanced at these
-registers as well as overall.
+among them the group 1 bits of channel H's write data register to the macros on
+group 2's clock, the group 2 bits of the transmit queue to the group 3 syndrome
+register, the group 3 read pointer and count of each transmit queue to the
+select copies on group 2's clock (section 5), and the group 0 chunk fields to
+the transmit and repair units. In functional mode these are core_clk paths
+between two trees and see the whole skew between them, so the trees must be
+balanced at these registers as well as overall.
 
 8.3 Shift clock divider
 -----------------------
@@ -676,6 +713,9 @@ capture  1         free    free                         test_clk, shift_clk0 to 
 
 In shift mode the case value is also set at the outputs of the four scan-enable
 flip-flops, because a constant on scan_en does not pass through them.
+
+While test_mode is 1 the SRAM wrappers present zero read data (section 4.3), so
+a capture cycle never loads a macro's unknown output into the chains.
 
 8.5 Clock-domain crossings
 --------------------------
@@ -819,9 +859,9 @@ scan_in[4g+k] to scan_out[4g+k]. A group's flip-flops are those on its clock,
 including the fabric-domain registers in group 1, and no chain crosses a group.
 The groups hold equal numbers of scan flip-flops within 0.5%, and the four
 chains of a group differ by at most one flip-flop. All 16 chains are then well
-within the required 2% of each other. With the 17,229 scan flip-flops of the
-flow's synthesized netlist (table below), a chain is about 1,077 flip-flops
-long and a load takes about 10.8 us at 100 MHz.
+within the required 2% of each other. With the 17,307 scan flip-flops of the
+generic synthesis of the current RTL (table below), a chain is about 1,082
+flip-flops long and a load takes about 10.8 us at 100 MHz.
 
 No chain ends on the first stage of a synchronizer (stage1_q of wetherby_sync).
 In functional mode scan_out follows the last flip-flop of its chain, and a
@@ -834,69 +874,66 @@ gives 3,259, 4,225, 1,967 and 7,778 flip-flops, a spread of 135% of the mean
 (``make group-count`` on the RTL with no register moved). Each boundary
 is therefore moved by register groups and bit slices until the counts agree
 within 0.5%. The groups and their flip-flops at ``SLOTS`` = 32 are listed
-below.
+below, from one ``make group-count`` run on the RTL of the commit "Zero SRAM
+read data in test mode and copy the transmit queue's select".
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 22 50 10 10
+   :widths: 8 22 60 10
 
    * - Group
      - Regions
      - Registers
-     - Generic
-     - Flow
+     - Flip-flops
    * - 0
      - West, channel L, part of the middle
      - Receive unit. Channel L's write buffer entries, head select, write data,
        bank pin and crossbar registers and bank select. The chunk fields
        (generation, start bank, sequence number, tree, length) of slots 0 to
-       28.
-     - 4,303
-     - 4,303
+       29.
+     - 4,339
    * - 1
      - Middle, part of channel H
      - Slot table except the chunk fields of group 0. Scheduler, copy engines
        and read pipeline. Write buffer control. Repair tracker. Control
        registers, including the fabric-domain registers. Core reset port
        register. Channel H's write buffer entries and head select, and bits 0
-       to 165 of its write data register.
-     - 4,310
-     - 4,308
+       to 215 of its write data register.
+     - 4,324
    * - 2
      - Channel H, west part of the east
-     - Bits 166 to 319 of channel H's write data register, its bank pin and
+     - Bits 216 to 319 of channel H's write data register, its bank pin and
        crossbar registers and bank select. The data and check bits of every
-       transmit queue entry, the queue write pointers and the transmit credit
+       transmit queue entry, the eight copies of each queue's output select
+       that choose them, the queue write pointers and the transmit credit
        counters.
-     - 4,306
-     - 4,306
+     - 4,320
    * - 3
      - East
-     - Tags, syndromes and parity bits of the transmit queue entries, queue
-       read pointers and counts. Syndrome, output and skid registers. Copy end
-       and egress error registers.
-     - 4,312
-     - 4,312
+     - Tags, syndromes and parity bits of the transmit queue entries and the
+       copy of each queue's output select that chooses them. Queue read
+       pointers and counts. Syndrome and output registers. Copy end and egress
+       error registers.
+     - 4,324
    * - Spread
      -
      - (max − min) / mean
-     - 0.21%
-     - 0.21%
+     - 0.44%
 
-Each group also holds the two stages of its core reset pipeline. The generic
-column is ``make group-count``, which synthesizes the RTL with Yosys
-(``synth -flatten``, generic cells) and traces each flip-flop's clock through
-clock gates, buffers and inverters to its group's root mux. The flow column is
-the same script on the netlist of ``make synth``
-(``make group-count GROUP_NETLIST=<results>/1_2_yosys.v``). The two differ by
-two fabric-domain flip-flops of group 1 (106 and 104), which the flow's
-synthesis removes. The script fails on a clock it cannot trace to a root mux
-(``make group-count-negative``).
+Each group also holds the two stages of its core reset pipeline. ``make
+group-count`` synthesizes the RTL with Yosys (``synth -flatten``, generic
+cells) and traces each flip-flop's clock through clock gates, buffers and
+inverters to its group's root mux. The same script counts the netlist of
+``make synth`` (``make group-count GROUP_NETLIST=<results>/1_2_yosys.v``),
+which has not been run on this RTL. On the RTL of run place-8 the two counts
+differed by two fabric-domain flip-flops of group 1 (106 and 104), which the
+flow's synthesis removes. The script fails on a clock it cannot trace to a
+root mux (``make group-count-negative``).
 
 Two localparams of the top module set the fine step at the boundaries between
-groups 0 and 1 and between groups 1 and 2. ``LOW_SLOTS`` (29) is the number of
+groups 0 and 1 and between groups 1 and 2. ``LOW_SLOTS`` (30) is the number of
 slots whose chunk fields are in group 0, in steps of 36 flip-flops.
-``HIGH_SPLIT`` (166) is the number of bits of channel H's write data register
+``HIGH_SPLIT`` (216) is the number of bits of channel H's write data register
 in group 1, in steps of one. The boundary between groups 2 and 3 lies at the
 field boundary of the transmit queue entries (``WRITE_WIDTH`` of
 wetherby_skid_buffer). The values are set for ``SLOTS`` = 32 and are set again
@@ -946,9 +983,13 @@ um. After placement the standard cells cover 13,021 um² and utilization is
 
 The floorplan follows the data flow from west to east. The macros stand in four
 columns flush with the south core edge. Each column is a stack of two 256x256
-data macros (33.25 × 84 um) and one 256x64 check macro (16.72 × 42 um), 210 um
-high, with the check macro aligned to the column's pin edge and a 2 um halo
-around the column. The regions of the first floorplan are listed below.
+data macros (33.25 × 84 um) and one 256x64 check macro (16.72 × 42 um), with
+the check macro aligned to the column's pin edge and a 2 um halo around the
+column. The macros of a column stand two rows (0.54 um) apart, which makes the
+column 211.08 um high. The lowest read_data pin of the upper macro lies 0.02 um
+above its bottom edge, and where the macros abutted its wire broke M4 spacing
+(8 router violations in runs route-9 and route-11). The regions of the first
+floorplan are listed below.
 
 ============ ================ ========== =====================================================
 Region       x (um)           Width (um) Contents
@@ -1021,12 +1062,12 @@ in all (estimate). Its budget is worked out below.
 ================================================================ ==========
 Quantity                                                         Value
 ================================================================ ==========
-Height of a macro column                                         210 um
-M6 tracks over it at the kit's 64 nm pitch                       3,281
-Left after the platform's global-routing layer adjustment of 25% 2,461
+Height of a macro column                                         211.08 um
+M6 tracks over it at the kit's 64 nm pitch                       3,298
+Left after the platform's global-routing layer adjustment of 25% 2,473
 Wires crossing column D (estimate)                               1,360
 Share of the router's M6 capacity                                55%
-Share if stock M6 straps took their 17% of the layer             67%
+Share if stock M6 straps took their 17% of the layer             66%
 ================================================================ ==========
 
 M6 therefore carries no power straps over the macro columns and the channels.
@@ -1037,24 +1078,38 @@ via stacks to M7 and M8 (section 12).
 =============
 
 Signals use M1 to M7, and M8 and M9 carry only power. The grid is built on the
-layers below.
+layers below, where the pitch is that of one VDD and VSS pair.
 
-====== ================================================================================
-Layer  Use
-====== ================================================================================
-M1, M2 Standard-cell rails along the rows
-M5     Vertical straps over the whole core, also reaching the macros' M4 supply pins
-M6     Horizontal straps over the west, middle and east regions only
-M7     Vertical straps over the whole core, shared with signals
-M8     Horizontal straps, power only
-M9     Vertical straps, power only, under the bump pads
-====== ================================================================================
+====== ========================= ========== ========== ==========================================
+Layer  Straps                    Width (um) Pitch (um) Extent
+====== ========================= ========== ========== ==========================================
+M1, M2 Rails along the rows      0.018      0.54       Standard-cell rows
+M5     Vertical                  0.12       5.4        Whole core, also reaching the macros' M4
+                                                       supply pins
+M6     Horizontal                0.288      5.4        West, middle and east regions only
+M7     Vertical, shared with     0.544      10.8       Whole core
+       signals
+M8     Horizontal, power only    1.96       10.8       Whole core
+M9     Vertical, power only      1.6        5.4        Whole core, under the bump pads
+====== ========================= ========== ========== ==========================================
 
-Supply enters from bumps on a 50 um pitch over the block, alternating VDD and
-VSS in a checkerboard. Each bump feeds the M9 straps under its pad. The block's
-area holds about 25 bump sites, about 12 for each rail. The block's supply pins
-are the M9 straps under the pads, which is where the static drop analysis feeds
-each net.
+Over the macro columns and channels, where M6 has no straps, the M5 straps
+reach M8 through via stacks. Their cuts stand at a pitch of 0.34 × 0.08 um in
+at most seven rows, so that the M6 pads of a stack stay under the deck's
+maximum M6 width of 0.64 um (M6.W.2) and the V6 cuts keep their 45 nm spacing
+(V6.S.1-2-3). The M6 straps meet M7 at the same cut pitch. Without these
+limits the grid of run route-11 gave 547 M6.W.2 and 34,221 V6.S.1-2-3 markers
+in the windows that the deck sampled.
+
+Supply enters from bumps on a 50 um grid centred on the die. A bump stands at
+every site whose 16 um square pad lies wholly on the die, which on the
+289.116 × 241.650 um die gives 6 × 5 = 30 sites, 15 for VDD and 15 for VSS in a
+checkerboard. Each pad contacts the M9 straps of its own net that lie under it,
+over the pad's whole height. The block's supply pins are those straps, and the
+static drop analysis feeds each of them at points 1.6 um apart under the pad.
+The feed points are generated from the floorplan database by
+``scripts/bump_sources.tcl`` (``make bumps``) into
+``signoff/wetherby_bumps.toml``.
 
 The requirement limits static IR drop to 3% of the supply on each rail at 1.25
 times the power of the peak workload. Static drop is linear in current, so the
@@ -1070,8 +1125,23 @@ of the sign-off configuration and held to the same 2.4%, which is stricter than
 the 3% that the requirement sets for it. In both workloads all 12 macros are
 taken as active, at 3.0 mW for each 256x256 macro and 1.0 mW for each 256x64
 macro, 28 mW in all. These macro figures are given by the requirement. The cell
-power comes from the sign-off power analysis of the workload run, which has not
-been run.
+power comes from the sign-off power analysis of the workload run. At run
+route-11 the functional workload drew 124.7 mW, and the scan-shift workload
+drew 44.2 mW and dropped 1.60%.
+
+The functional drop of run route-11, with its earlier grid and bumps, and an
+estimate for the grid and bumps above are listed below. The estimate comes from
+a diagnostic drop analysis, outside the sign-off, on the placement of run
+route-11 at its functional workload power of 124.7 mW. The sign-off figure of
+the next routed run replaces it.
+
+==================================================== ========== ========== ====================
+Grid and bumps                                       VDD drop   VSS drop   Source
+==================================================== ========== ========== ====================
+Run route-11 as built                                6.12%      4.47%      Sign-off, route-11
+Grid and bumps above, on route-11's placement        2.27%      2.23%      Diagnostic estimate
+Limit                                                2.4%       2.4%
+==================================================== ========== ========== ====================
 
 13 Port budgets
 ===============
@@ -1199,10 +1269,20 @@ of receive beats over a window also moves with the lengths of the chunks held
 in slots at its two ends. Throughput runs at those fanouts therefore keep both
 transmit ports ready and count the first-copy beats sent on both ports over a
 steady-state window, which must be at least twice the cycle count less one
-slot size (B). Only the workload run uses a window of 4,000 cycles or more.
-The other throughput runs use windows of 400 to 1,500 cycles for each case,
-so that all runs together stay within the bench's time budget. At fanout one the receive beats must be at least the
-cycle count less B.
+slot size (B). At fanout one the receive beats must be at least the cycle
+count less B. These cases use windows of 400 to 1,500 cycles each, so that all
+runs together stay within the bench's time budget.
+
+At fanouts three and four with random lengths the throughput is a sign-off
+goal. Run odd_fanout (fanout three) and run fanouts (fanout four) send chunks
+with random lengths from one beat to the slot size at full rate, keep both
+transmit ports ready and acknowledge at once. From the first cycle in which
+the SLOTS_USED register shows every slot allocated, they count the beats sent
+by both ports over 8,000 cycles and print ``FIGURE
+rx_beats_per_kcycle_fanout3 N`` and ``FIGURE rx_beats_per_kcycle_fanout4 N``,
+with N the beats divided by the fanout, per 1,000 cycles and rounded to the
+nearest integer. N must be at least 666 at fanout three and at least 500 at
+fanout four.
 
 14.2 Model checking
 -------------------
@@ -1604,7 +1684,8 @@ Sign-off is the installed ``signoff`` command, on a configuration that includes
 the locked limits. The design is signed off when one run of ``make signoff``
 from a clean checkout gives SIGNOFF PASS and the project's own checks of
 section 14.3 pass. Until then each miss is listed with its figure in the
-pending list of the sign-off configuration. No sign-off run has been made. The
+pending list of the sign-off configuration. The whole sign-off has run on the
+routed designs of runs route-9 and route-11, and neither passed. The
 items are listed below.
 
 .. list-table::
@@ -1629,6 +1710,11 @@ items are listed below.
      - Sign-off function checks
    * - Receive throughput, workload run
      - rx_beats_per_kcycle = 1000
+     - Sign-off goals
+   * - Throughput at fanouts 3 and 4, random lengths, runs odd_fanout and
+       fanouts
+     - rx_beats_per_kcycle_fanout3 at least 666, rx_beats_per_kcycle_fanout4
+       at least 500
      - Sign-off goals
    * - First-beat latency
      - At most 12 cycles
