@@ -296,6 +296,9 @@ module wetherby_tb;
   int          port_child [2];
   int          port_beat [2];
   tx_beat_t    port_header [2];
+  bit          copy_log_enable = 0;
+  chunk_c      copy_log_chunk [2][$];
+  int          copy_log_child [2][$];
 
   // Chunks and slots
   int          next_id = 0;
@@ -967,6 +970,10 @@ module wetherby_tb;
     port_chunk[p]          = c;
     c.active_port[child]   = p;
     c.copies_active++;
+    if (copy_log_enable) begin
+      copy_log_chunk[p].push_back(c);
+      copy_log_child[p].push_back(child);
+    end
     if (trace) begin
       note($sformatf("tx%0d starts %s child %0d replay %0d", p, c.name(), child, beat.replay));
     end
@@ -1834,6 +1841,74 @@ module wetherby_tb;
     end
   endtask
 
+  // Port rate at fanouts three and four with random lengths, from the first
+  // time SLOTS_USED reads full. The figure is the transmit beats of both
+  // ports per fanout and 1,000 cycles, rounded to nearest. The plusarg
+  // rate_ready_permille lowers tready on both ports in this phase alone, to
+  // show the bound failing.
+  localparam int RATE_WINDOW     = 8000;
+  localparam int RATE_FILL_LIMIT = 20000;
+
+  task automatic port_rate_phase(input int fanout, input string figure_name);
+    int          trees [$];
+    int          ready;
+    logic [31:0] used;
+    longint      fill_start;
+    longint      start_cycle;
+    longint      start_beats;
+    longint      beats;
+    longint      cycles;
+    int          figure;
+    int          bound;
+    if (!$value$plusargs("rate_ready_permille=%d", ready)) begin
+      ready = 1000;
+    end
+
+    // Trees and traffic
+    drain(8000);
+    for (int t = 1; t <= 4; t++) begin
+      write_tree(t, random_mask(fanout));
+      trees.push_back(t);
+    end
+    configure_generator(trees, 1, 0);
+    ready_permille[0] = ready;
+    ready_permille[1] = ready;
+    generate_enable   = 1;
+
+    // Slot table full
+    fill_start = cycle;
+    used       = '0;
+    while (used != 32'(slots)) begin
+      read_register(ADDRESS_SLOTS_USED, used);
+      if (cycle - fill_start > RATE_FILL_LIMIT) begin
+        fail($sformatf("rate F=%0d: SLOTS_USED did not reach %0d in %0d cycles", fanout, slots, RATE_FILL_LIMIT));
+        break;
+      end
+    end
+
+    // Measured window
+    start_beats = tx_beats_total;
+    start_cycle = cycle;
+    while (cycle - start_cycle < RATE_WINDOW) begin
+      @(posedge core_clk);
+    end
+    beats  = tx_beats_total - start_beats;
+    cycles = cycle - start_cycle;
+    figure = int'((2000 * beats + fanout * cycles) / (2 * fanout * cycles));
+    bound  = 2000 / fanout;
+    $display("THROUGHPUT test=%s rate F=%0d random lengths masks %02h %02h %02h %02h fill_cycles=%0d cycles=%0d tx_beats=%0d ready_permille=%0d per_kcycle=%0d bound=%0d",
+             test_name, fanout, tree_mask[1], tree_mask[2], tree_mask[3], tree_mask[4], start_cycle - fill_start,
+             cycles, beats, ready, figure, bound);
+    $display("FIGURE %s %0d", figure_name, figure);
+    if (figure < bound) begin
+      fail($sformatf("rate F=%0d: %s is %0d, below %0d (%0d transmit beats in %0d cycles)", fanout,
+                     figure_name, figure, bound, beats, cycles));
+    end
+    generate_enable   = 0;
+    ready_permille[0] = 1000;
+    ready_permille[1] = 1000;
+  endtask
+
   task automatic configure_generator(input int trees [$], input int mode, input int length);
     generate_trees = trees;
     length_mode    = mode;
@@ -1951,6 +2026,7 @@ module wetherby_tb;
     fanout_phase(4, 1, 0, none, 1000, "F=4 random lengths");
     fanout_phase(8, 0, 5, none, 600, "F=8 length 5");
     fanout_phase(8, 1, 0, none, 1000, "F=8 random lengths");
+    port_rate_phase(4, "rx_beats_per_kcycle_fanout4");
     drain();
     check_counters("fanouts");
   endtask
@@ -1965,6 +2041,7 @@ module wetherby_tb;
     fanout_phase(3, 1, 0, none, 1000, "F=3 random lengths");
     fanout_phase(5, 2, 0, alternate, 1000, "F=5 lengths 4,3 alternating");
     fanout_phase(7, 2, 0, alternate, 1000, "F=7 lengths 4,3 alternating");
+    port_rate_phase(3, "rx_beats_per_kcycle_fanout3");
     drain();
     check_counters("odd_fanout");
   endtask
@@ -2096,6 +2173,72 @@ module wetherby_tb;
     end
   endtask
 
+  // A port that takes a copy alone takes the oldest offered copy whose
+  // stream is clear of the other port's, even when that copy is the third
+  // child offered by the second chunk in the order list. Chunk Z (seven
+  // beats, children 0 and 1) leaves port 1 held with no credit on its last
+  // beat, which keeps port 1 ready and puts its next read in the bank after
+  // Z's sixth beat. One-beat chunks A (one child), B (eight children) and C
+  // (four children) then arrive back to back. Port 0 takes A, both ports
+  // share B's first two children, and port 0 alone must then take B's third
+  // child, whose bank and C's are both clear of port 1's stream, not C's
+  // first.
+  task automatic clear_bank_choice_case();
+    chunk_c z;
+    chunk_c a;
+    chunk_c b;
+    chunk_c c;
+    int     b_copies;
+    int     first_b;
+    drain();
+    default_children();
+    write_tree(10, 8'h03);
+    write_tree(11, 8'h01);
+    write_tree(12, 8'hFF);
+    write_tree(13, 8'h0F);
+    ready_permille[0] = 1000;
+    ready_permille[1] = 0;
+    copy_log_chunk[0].delete();
+    copy_log_child[0].delete();
+    copy_log_enable = 1;
+
+    z = plan_chunk(10, PORT_CREDITS + 1, PORT_CREDITS + 1, 0);
+    directed.push_back(z);
+    wait_until_accepted(z);
+    wait_cycles(PORT_CREDITS + 32);
+
+    a = plan_chunk(11, 1, 1, 0);
+    b = plan_chunk(12, 1, 1, 0);
+    c = plan_chunk(13, 1, 1, 0);
+    directed.push_back(a);
+    directed.push_back(b);
+    directed.push_back(c);
+    wait_until_accepted(c);
+    wait_cycles(40);
+
+    // Port 0's copies from A on
+    first_b  = -1;
+    b_copies = 0;
+    foreach (copy_log_chunk[0][i]) begin
+      if (trace) begin
+        note($sformatf("clear-bank case: tx0 copy %0d is %s child %0d", i, copy_log_chunk[0][i].name(),
+                       copy_log_child[0][i]));
+      end
+      if (copy_log_chunk[0][i] == b && first_b < 0) begin
+        first_b = i;
+      end
+    end
+    if (copy_log_chunk[0].size() < 4 || copy_log_chunk[0][0] != z || copy_log_chunk[0][1] != a || first_b != 2) begin
+      fail($sformatf("clear-bank case: tx0 did not send Z, A and then B (%0d copies logged)", copy_log_chunk[0].size()));
+    end else if (copy_log_chunk[0][3] != b) begin
+      fail($sformatf("clear-bank case: after B's child %0d, tx0 sent %s child %0d instead of another child of B",
+                     copy_log_child[0][2], copy_log_chunk[0][3].name(), copy_log_child[0][3]));
+    end
+    copy_log_enable   = 0;
+    ready_permille[1] = 1000;
+    drain();
+  endtask
+
   task automatic test_backpressure();
     logic [7:0] masks [16];
     int         trees [$];
@@ -2178,6 +2321,10 @@ module wetherby_tb;
     end
     drain();
     check_counters("backpressure stalls");
+
+    // Copy choice of a port alone among clear streams
+    clear_bank_choice_case();
+    check_counters("backpressure clear-bank choice");
   endtask
 
   // Every slot holds a one-beat chunk for all eight children. Each (slot,
@@ -3674,6 +3821,9 @@ module wetherby_tb;
     capture_session();
     check_counters("after capture test", 1);
     recover_core(masks);
+    zero_read_session();
+    check_counters("after zero-read test", 1);
+    recover_core(masks);
     random_traffic_setup(trees);
     wait_cycles(400);
     drain();
@@ -3825,6 +3975,133 @@ module wetherby_tb;
     leave_test_mode();
     ready_permille[0] = 1000;
     ready_permille[1] = 1000;
+  endtask
+
+  // Register read in capture. The control port runs on shift_clk1, so the
+  // transfer is driven by this task at the falling test_clk edge after each
+  // shift_clk1 edge, while the fabric-clocked master has no job.
+  localparam int TEST_READ_LIMIT = 64;
+
+  task automatic test_mode_read(input logic [11:0] address, output logic [31:0] value);
+    int waits;
+    value = 'x;
+    if (ahb_jobs.size() != 0) begin
+      fail("bench: a register job is queued during a read in capture");
+    end
+    do begin
+      @(negedge test_clk);
+    end while (test_edge % 4 != 2);
+    if (ahb_hreadyout !== 1'b1) begin
+      fail($sformatf("ahb_hreadyout is low before a read of 0x%03h in capture", address));
+    end
+
+    // Address phase
+    ahb_hsel   = 1'b1;
+    ahb_haddr  = address;
+    ahb_htrans = TRANS_NONSEQ;
+    ahb_hwrite = 1'b0;
+    ahb_hsize  = SIZE_WORD;
+    repeat (4) @(negedge test_clk);
+    ahb_hsel   = 1'b0;
+    ahb_htrans = TRANS_IDLE;
+
+    // Data phase
+    waits = 0;
+    while (ahb_hreadyout !== 1'b1) begin
+      waits++;
+      if (waits > TEST_READ_LIMIT) begin
+        fail($sformatf("read of 0x%03h in capture still waiting after %0d shift cycles", address, waits));
+        return;
+      end
+      repeat (4) @(negedge test_clk);
+    end
+    if (ahb_hresp !== 1'b0) begin
+      fail($sformatf("read of 0x%03h in capture gave ERROR", address));
+    end
+    value = ahb_hrdata;
+    repeat (4) @(negedge test_clk);
+  endtask
+
+  // Copies that wait at both ports enter capture with their beats already
+  // past the syndrome stage. Released in capture, the ports go on with beats
+  // read from the banks in capture, which must reach them as zero data with
+  // zero check bits and add no egress lane to the counters. The counters are
+  // read in capture before and after, because the core reset that follows
+  // test mode clears them.
+  localparam int ZERO_READ_SHIFTS = 400;
+
+  task automatic zero_read_session();
+    chunk_c      c;
+    longint      start;
+    logic [31:0] corrected_before;
+    logic [31:0] uncorrectable_before;
+    logic [31:0] corrected_after;
+    logic [31:0] uncorrectable_after;
+    int          beats [2];
+    int          data_beats [2];
+    default_children();
+    write_tree(6, 8'hFF);
+    ready_permille[0] = 0;
+    ready_permille[1] = 0;
+    c = plan_chunk(6, slot_beats, slot_beats, 0);
+    directed.push_back(c);
+    start = cycle;
+    while (!(c.accepted && c.received == c.beats && tx_seen[0].tvalid && tx_seen[1].tvalid)) begin
+      @(posedge core_clk);
+      if (cycle - start > 2000) begin
+        fail("a copy did not reach each transmit port before the zero-read test");
+        break;
+      end
+    end
+    wait_events_sent();
+    wait_cycles(8);
+    enter_test_mode(1);
+    test_mode_read(ADDRESS_EG_CORRECTED, corrected_before);
+    test_mode_read(ADDRESS_EG_UNCORRECTABLE, uncorrectable_before);
+
+    // Ports released, each beat taken at a shift_clk3 edge
+    ready_permille[0] = 1000;
+    ready_permille[1] = 1000;
+    beats      = '{0, 0};
+    data_beats = '{0, 0};
+    for (int shift = 0; shift < ZERO_READ_SHIFTS; shift++) begin
+      do begin
+        @(negedge test_clk);
+      end while (test_edge % 4 != 0);
+      for (int p = 0; p < 2; p++) begin
+        if (tx_tvalid[p] === 1'b1 && tx_tready[p] === 1'b1) begin
+          beats[p]++;
+          if (tx_tdata[p] !== '0 || tx_tcheck[p] !== '0) begin
+            data_beats[p]++;
+          end
+          if (tx_terror[p] !== 1'b0) begin
+            fail($sformatf("tx%0d_terror is set on beat %0d in capture", p, beats[p]));
+          end
+        end
+      end
+    end
+
+    // Beats past the syndrome stage at entry keep their data, every later one is zero
+    for (int p = 0; p < 2; p++) begin
+      if (beats[p] <= PORT_CREDITS) begin
+        fail($sformatf("tx%0d took only %0d beats in capture", p, beats[p]));
+      end
+      if (data_beats[p] > PORT_CREDITS) begin
+        fail($sformatf("tx%0d sent %0d of %0d beats in capture with data or check bits, at most %0d were read before",
+                       p, data_beats[p], beats[p], PORT_CREDITS));
+      end
+    end
+    test_mode_read(ADDRESS_EG_CORRECTED, corrected_after);
+    test_mode_read(ADDRESS_EG_UNCORRECTABLE, uncorrectable_after);
+    $display("ZERO READ tx0 %0d beats %0d with data, tx1 %0d beats %0d with data, EG_CORRECTED %0d to %0d, EG_UNCORRECTABLE %0d to %0d",
+             beats[0], data_beats[0], beats[1], data_beats[1], corrected_before, corrected_after,
+             uncorrectable_before, uncorrectable_after);
+    if (corrected_after !== corrected_before || uncorrectable_after !== uncorrectable_before) begin
+      fail($sformatf("egress counters moved in capture: EG_CORRECTED %0d to %0d, EG_UNCORRECTABLE %0d to %0d",
+                     corrected_before, corrected_after, uncorrectable_before, uncorrectable_after));
+    end
+    capture_resets(4'b0011, 400, 240);
+    leave_test_mode();
   endtask
 
   // Scan shift and capture inside both resets
