@@ -75,6 +75,7 @@ set shift_target [tcl::mathfunc::max {*}[dict values $shift_middle]]
 # Buffers are added until the next would overshoot by more than it falls
 # short. The first step is a guess.
 set ::shift_changed_nets {}
+set shift_enable_nets [dict create]
 foreach {tree mux_name clock} $shift_trees {
     set mux     [find_instance $block $mux_name]
     set pin     [$mux findITerm B1]
@@ -106,15 +107,26 @@ foreach {tree mux_name clock} $shift_trees {
             }
         }
     }
-
-    # The group's scan-enable register moves behind the buffers too, or it
-    # launches the enable tree ahead of the group's flops by the whole string.
     if {[regexp {^group(\d)$} $tree -> group]} {
-        set enable [find_instance $block "u_test.g_group\[$group\].scan_enable_q\$_DFF_P_"]
-        set enable_clock [$enable findITerm CLK]
-        $enable_clock disconnect
-        $enable_clock connect [$pin getNet]
+        dict set shift_enable_nets $group [$pin getNet]
     }
     puts [format "shift: %-7s middle %7.1f ps, target %7.1f ps, %2d buffers, %+6.1f ps at %s" \
         $tree [dict get $shift_middle $tree] $shift_target $count $added $pin_name]
 }
+
+# ------------------------------------------------------------------------------
+# Scan-enable registers behind the strings
+# ------------------------------------------------------------------------------
+# Each group's scan-enable register moves onto its shift clock after the
+# string, or it launches the enable tree ahead of the group's flops by the
+# whole string. The edit is made in the database once every string is in,
+# and the parasitics are estimated again before the next timing query.
+dict for {group net} $shift_enable_nets {
+    set enable [find_instance $block "u_test.g_group\[$group\].scan_enable_q\$_DFF_P_"]
+    set enable_clock [$enable findITerm CLK]
+    $enable_clock disconnect
+    $enable_clock connect $net
+    lappend ::shift_changed_nets [$net getName]
+    puts "shift: [$enable getName] clocked from [$net getName]"
+}
+estimate_parasitics -placement

@@ -3,14 +3,17 @@
 # ==============================================================================
 
 SIGNOFF_OUT     := $(BUILD)/signoff/wetherby
-SIGNOFF_VARS    := -D flow_variant=$(FLOW_VARIANT)
+# The design signed off is the routed design after its ECO stage
+SIGNED_VARIANT  := $(FLOW_VARIANT)-eco
+SIGNED_RESULTS  := $(FLOW_WORK)/results/asap7/wetherby/$(SIGNED_VARIANT)
+SIGNOFF_VARS    := -D flow_variant=$(SIGNED_VARIANT)
 # --record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_ARGS    ?=
 CHECK_DIR       ?= $(BUILD)/signoff/checks
-CHECK_ODB       ?= $(FLOW_RESULTS)/6_final.odb
-CHECK_NETLIST   ?= $(FLOW_RESULTS)/6_final.v
-CHECK_SPEF      ?= $(FLOW_RESULTS)/6_final.spef
-CHECK_CHAINS    ?= $(FLOW_RESULTS)/scan_chains.txt
+CHECK_ODB       ?= $(SIGNED_RESULTS)/6_final.odb
+CHECK_NETLIST   ?= $(SIGNED_RESULTS)/6_final.v
+CHECK_SPEF      ?= $(SIGNED_RESULTS)/6_final.spef
+CHECK_CHAINS    ?= $(SIGNED_RESULTS)/scan_chains.txt
 CHECK_SLEW_SDCS ?= constraints/wetherby_func.sdc constraints/wetherby_shift.sdc constraints/wetherby_capture.sdc
 CHECK_CORNERS   ?= slow fast
 CHECK_SESSIONS  ?= 3
@@ -27,6 +30,7 @@ CHECK_STA = openroad -exit -no_splash -threads 1
 # variant of the configuration, run for power and IR drop alone. The command has a line of its own, so that
 # make -n does not start it along with the checks' sub-make.
 signoff: finish
+	@$(MAKE) --no-print-directory eco
 	@mkdir -p $(BUILD)/signoff
 	@signoff run signoff/wetherby.toml $(SIGNOFF_VARS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)-func 2>&1 \
 	  | tee $(BUILD)/signoff/wetherby-func.log
