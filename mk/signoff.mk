@@ -38,13 +38,16 @@ signoff: finish
 	  --out $(SIGNOFF_OUT)-shift 2>&1 | tee $(BUILD)/signoff/wetherby-shift.log; \
 	  echo $$? > $(BUILD)/signoff/shift.status
 	@$(MAKE) --no-print-directory signoff-checks; echo $$? > $(BUILD)/signoff/checks.status
+	@$(MAKE) --no-print-directory handoff HANDOFF_VARIANT=$(SIGNED_VARIANT); echo $$? > $(BUILD)/signoff/handoff.status
 	@verdict=$$(grep '^SIGNOFF ' $(BUILD)/signoff/wetherby-func.log | tail -n 1); \
 	shift_ir=$$(grep '^SIGNOFF ' $(BUILD)/signoff/wetherby-shift.log | tail -n 1); \
 	checks=$$(cat $(BUILD)/signoff/checks.status); \
 	echo "signoff: command verdict '$${verdict:-none}', scan-shift power and IR '$${shift_ir:-none}'," \
-	  "own checks $$([ $$checks = 0 ] && echo passed || echo failed)"; \
+	  "own checks $$([ $$checks = 0 ] && echo passed || echo failed)," \
+	  "hand-off views $$([ "$$(cat $(BUILD)/signoff/handoff.status)" = 0 ] && echo written || echo failed)"; \
 	[[ "$$verdict" == "SIGNOFF PASS"* ]] && [[ "$$shift_ir" == "SIGNOFF PARTIAL"* ]] \
-	  && test "$$(cat $(BUILD)/signoff/shift.status)" = 0 && test $$checks = 0
+	  && test "$$(cat $(BUILD)/signoff/shift.status)" = 0 && test $$checks = 0 \
+	  && test "$$(cat $(BUILD)/signoff/handoff.status)" = 0
 
 # ------------------------------------------------------------------------------
 # Check jobs
