@@ -75,7 +75,6 @@ set shift_target [tcl::mathfunc::max {*}[dict values $shift_middle]]
 # Buffers are added until the next would overshoot by more than it falls
 # short. The first step is a guess.
 set ::shift_changed_nets {}
-set shift_enable_nets [dict create]
 foreach {tree mux_name clock} $shift_trees {
     set mux     [find_instance $block $mux_name]
     set pin     [$mux findITerm B1]
@@ -107,26 +106,82 @@ foreach {tree mux_name clock} $shift_trees {
             }
         }
     }
-    if {[regexp {^group(\d)$} $tree -> group]} {
-        dict set shift_enable_nets $group [$pin getNet]
-    }
     puts [format "shift: %-7s middle %7.1f ps, target %7.1f ps, %2d buffers, %+6.1f ps at %s" \
         $tree [dict get $shift_middle $tree] $shift_target $count $added $pin_name]
 }
 
 # ------------------------------------------------------------------------------
-# Scan-enable registers behind the strings
+# Scan-enable registers on their group's tree
 # ------------------------------------------------------------------------------
-# Each group's scan-enable register moves onto its shift clock after the
-# string, or it launches the enable tree ahead of the group's flops by the
-# whole string. The edit is made in the database once every string is in,
-# and the parasitics are estimated again before the next timing query.
-dict for {group net} $shift_enable_nets {
+# Each group's scan-enable register launches the enable into the group's own
+# flip-flops on the same shift edge. On the shift clock ahead of the root mux
+# it led the flops by the tree's whole latency (747 ps in route-11), which
+# is a hold race at every SE pin, so it moves onto the leaf of its group's
+# tree nearest to it, past no clock gate, and is placed at the leaf's
+# buffer for the caller to legalize. In functional mode that leaf carries
+# core_clk, where the register's output is masked by test_mode.
+# The edit is made once every string is in, and the parasitics are
+# estimated again before the next timing query.
+proc nearest_leaf {root_pin location} {
+    lassign $location x y
+    set best ""
+    set best_distance 0
+    set nets [list [$root_pin getNet]]
+    set visited [dict create]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        if {$net eq "NULL" || [dict exists $visited [$net getName]]} {
+            continue
+        }
+        dict set visited [$net getName] 1
+        set driver ""
+        set registers 0
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver [$pin getInst]
+                continue
+            }
+            set cell [[[$pin getInst] getMaster] getName]
+            if {[regexp {^(DFF|SDF)} $cell] && [[$pin getMTerm] getName] eq "CLK"} {
+                incr registers
+            } elseif {[regexp {^BUF} $cell]} {
+                foreach out [[$pin getInst] getITerms] {
+                    if {[$out isOutputSignal]} {
+                        lappend nets [$out getNet]
+                    }
+                }
+            }
+        }
+        if {$registers == 0 || $driver eq ""} {
+            continue
+        }
+        lassign [$driver getLocation] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+foreach group {0 1 2 3} {
     set enable [find_instance $block "u_test.g_group\[$group\].scan_enable_q\$_DFF_P_"]
+    set mux    [find_instance $block "u_test.g_group\[$group\].u_core_mux.u_cell"]
+    set leaf   [nearest_leaf [$mux findITerm Y] [$enable getLocation]]
+    if {$leaf eq ""} {
+        error "shift: no ungated leaf in group $group's tree"
+    }
     set enable_clock [$enable findITerm CLK]
     $enable_clock disconnect
-    $enable_clock connect $net
-    lappend ::shift_changed_nets [$net getName]
-    puts "shift: [$enable getName] clocked from [$net getName]"
+    $enable_clock connect $leaf
+    foreach pin [$leaf getITerms] {
+        if {[$pin isOutputSignal]} {
+            $enable setLocation {*}[[$pin getInst] getLocation]
+        }
+    }
+    lappend ::shift_changed_nets [$leaf getName]
+    puts "shift: [$enable getName] clocked from [$leaf getName]"
 }
 estimate_parasitics -placement
