@@ -127,7 +127,9 @@ placement picture).
 | `make early` | `signoff run --early` on the placed database |
 | `make scan-sim` | flushes all 16 scan chains of the stitched netlist in Icarus |
 | `make cts`, `make route-global`, `make route`, `make finish` | clock tree and repair, global and detailed route, fill and GDS |
-| `make signoff` | the flow to GDS, the whole `signoff run` in both workload variants, and the project's own checks |
+| `make eco` | repair of the routed design of `FLOW_VARIANT` into the variant `FLOW_VARIANT-eco` |
+| `make signoff` | the flow to GDS, the ECO stage, the whole `signoff run` of the ECO's result in both workload variants, the project's own checks and the hand-off views |
+| `make handoff`, `make handoff-negative` | the views for chip integration from the signed-off database, and each of their checks on a bad input |
 | `make signoff-checks`, `make signoff-checks-negative` | the project's own checks on the final database, and each on a bad input |
 | `make bench-seeds`, `make bench-scan-fill` | every bench run at seeds 1 to 25; the scan-shift power workload |
 | `make group-count` | flip-flops per shift group from a synthesized netlist |
@@ -142,10 +144,27 @@ measure only what the command does not (utilization, SLVT and hold-buffer
 shares, chain balance, shift-edge offset, clock trees, the scan flush of the
 final netlist and the four-state run).
 
+## Hand-off views
+
+`make handoff` writes the views for chip integration into `build/handoff`
+from the final database of `HANDOFF_VARIANT` (default `FLOW_VARIANT`) and
+both sign-off runs: the GDS, the netlist with and without supply pins, the
+abstract LEF, Liberty models at SS and FF (one session a corner, from the
+functional constraints without the port driving cell), SPEF at SS, TT and
+FF, the SDC of each mode, the scan chain description, the timing and IR-drop
+reports and the bench figures on the final netlist, with a manifest naming
+the run and the commit. It rebuilds nothing and stops on a missing input. It
+checks that the database, GDS and constraints are those the sign-off judged,
+and reads the abstract and the models back. On route-11 it wrote every view
+in 4 min 20 s (`-j4`). The models carry no derates or clock uncertainty,
+and they exist for the functional mode only.
+
 ## Documents
 
 - `doc/specification.rst`: Wetherby-RFE Specification
 - `doc/interface.rst`: Wetherby-RFE Interface Description (ports, formats,
   registers, resets)
 - `doc/design_review.rst`: Wetherby-RFE Design Review
+- `doc/integration.rst`: Wetherby-RFE Integration Notes (views, pins,
+  clocks, resets, test procedure, supply and open items)
 - `runs/runs.rst`: the run table and the record of each run
