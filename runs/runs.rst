@@ -204,6 +204,36 @@ column gives the router's remaining violations and the deck's markers.
      - -161.6 SS, -169.2 TT, -165.1 FF (sign-off)
      - 0
      - 8 router, 34,768 deck
+   * - cts-12
+     - revised RTL (scheduler rule, test-mode zero, select copies), new grid, bumps, macro gap and tree settings, clean checkout
+     - tree stage, stopped (EST-0104 in flow/shift_balance.tcl)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+   * - cts-13
+     - as cts-12, scan-enable registers behind the shift strings
+     - tree stage, stopped in hold repair (9,915 hold endpoints, worst -289 ps on SE pins)
+     - not read
+     - not read
+     - 1.2 (setup repair, placement parasitics)
+     - not read
+     - -289.3 before repair
+     - not run
+     - not run
+   * - cts-14
+     - as cts-12, scan-enable registers on their groups' tree leaves
+     - clock tree and repair (hold repair stopped at its bound, 9,483 buffers)
+     - 94,606
+     - 13,944.5
+     - -44.9
+     - -730.1
+     - -57.7 capture SS; -36.1 capture FF
+     - not read
+     - not run
 
 2 Records
 =========
@@ -225,3 +255,4 @@ The records of the runs that decided something follow.
 .. include:: route-9.rst
 .. include:: cts-10.rst
 .. include:: cts-11.rst
+.. include:: cts-14.rst
