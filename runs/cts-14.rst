@@ -91,15 +91,47 @@ of clock slew at TT on 374 pins).
    * - Latency-balancing strings (CTS-0033)
      - 225 registers behind 10 or 11 delay buffers, at 952 ps mean routed against 713 to 797 ps for the rest
      - 2,936 registers behind 10 or 11 delay buffers, at 643 to 666 ps against 579 to 617 ps
-     - In: the main cause of skew. The builder balances each gated branch against the ungated registers of its clock with delay strings (126 buffers in cts-14), and the latest registers sit behind them
+     - In for the latest registers: the builder balances each gated branch against the ungated registers of its clock with delay strings (126 buffers in cts-14) and overshoots; without them the spread doubles (below)
    * - SRAM clock taps
      - the 12 SRAM buffers hang on three string nets; one, routed 298 um at 5.5 kOhm, gave 264 ps of slew at FF, and the worst hold endpoint lies behind it
      - on four string or register-branch nets of 97 to 146 um
      - In: flow/clock.tcl picks any net above the peer registers, strings included
 
+Tree options on cts-14's placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree command alone was run again on cts-14's placement (the flow's
+PRE_CTS step, then ``clock_tree_synthesis``, no repair), and each result
+surveyed at SS with placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Options against cts-14's
+     - Delay buffers
+     - core_clk insertion at SS
+   * - as cts-14
+     - 142
+     - 526.3 to 687.4 ps (spread 161.1)
+   * - without -balance_levels
+     - 142
+     - identical database
+   * - -delay_buffer_derate 0.5, and 0.0
+     - 142
+     - identical databases
+   * - -no_insertion_delay
+     - 0
+     - 343.7 to 645.9 ps (spread 302.2)
+
+Without the strings the spread nearly doubles, so they compensate the clock
+gates' branches rather than cause the skew, and the options that should
+shorten them leave the tree unchanged. The string's registers still end
+100 to 140 ps after the gated branches that they balance (the latest
+register, low_enable_q[0], at 687 ps behind eleven delay buffers).
+
 What the tree stage changed: LVT flip-flops and tree buffers, the scan-
 enable registers on their trees (the clocks check's 747 ps item), repair
 of the restitched scan nets before timing repair, and the buffers kept off
 the macros, which did not move the far leaves. The next tree needs the
-delay strings, the SRAM taps, the buffers beside column D and the trunk
-layers mended; none of those is in cts-14.
+strings' overshoot, the SRAM taps, the buffers beside column D and the
+trunk layers mended; none of those is in cts-14.

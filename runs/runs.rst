@@ -234,6 +234,26 @@ column gives the router's remaining violations and the deck's markers.
      - -57.7 capture SS; -36.1 capture FF
      - not read
      - not run
+   * - route-14
+     - tree of cts-14 (variant grtonly)
+     - global and detailed route, GDS, whole sign-off
+     - 94,606
+     - 13,944.5
+     - -274.8 (sign-off)
+     - not read
+     - -133.6 SS, -112.8 TT, -123.2 FF (sign-off)
+     - 0
+     - 0 router, 0 deck
+   * - route-15
+     - tree of cts-14 (default flow)
+     - global route with repair, hold repair still running at 23:14
+     - not read
+     - not read
+     - -72.6 (global route, flow constraints)
+     - -4,415.8
+     - -78.4 (global route, in repair)
+     - 0
+     - not run
 
 2 Records
 =========
@@ -256,3 +276,4 @@ The records of the runs that decided something follow.
 .. include:: cts-10.rst
 .. include:: cts-11.rst
 .. include:: cts-14.rst
+.. include:: route-14.rst

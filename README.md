@@ -9,37 +9,44 @@ from the receive port to the transmit ports. Software sets up the trees and
 reads counters over AHB-Lite on its own clock. The block is one flat level,
 `wetherby`, in ASAP7 at 1.0 GHz, with `SLOTS` = 32 slots of 2 KB.
 
-![Layout of wetherby at run route-11, registers coloured by unit](runs/route-11.png)
+![Layout of wetherby at run route-14, registers coloured by unit](runs/route-14.png)
 
-Layout at run route-11: the four macro columns stand on the south edge,
-with the receive unit (blue) and channel L's write path (purple) on the
-west, the slot table (red) across the north of the middle, the control
-registers (pink) in the middle, and the transmit unit (brown) in the east
-and reaching into the middle. Grey cells are logic that synthesis no longer
-names by unit, and fill.
+Layout at run route-14: the four macro columns stand on the south edge,
+each column's macros two rows apart, with the receive unit (blue) and
+channel L's write path (purple) on the west, the slot table (red) across the
+north of the middle, the control registers (pink) in the middle, and the
+transmit unit (brown) in the east and reaching into the middle. Grey cells
+are logic that synthesis no longer names by unit, and fill.
 
-**Status: not signed off.** The RTL is frozen at the commit "Present each
-transmit port from two output registers in turn": later RTL changes need a
-reason from a report, a review or a failing test. The design has been
-routed and streamed, and the whole sign-off has run on it in both workload
-variants (run route-11, `FLOW_VARIANT=grtonly`). Function holds on the
-final netlist (gatesim, equiv, rtl and lvs pass, and every scan chain
-flushes), but the routed design misses setup by 270 ps and hold by 169 ps,
-857 pins exceed the slew limit at SS, registers on port paths are up to
-112 ps from the mean clock arrival against 50 ps, the functional IR drop
-reaches 6.1%, and the grid's via arrays break the deck's V6 spacing
-(SIGNOFF FAIL: routing, ir, drc, slack, clocks, electrical). Every miss stands in
-`signoff/pending` with its figure. The variant grtonly leaves out the
-flow's repair after global route, which in run cts-9 had not finished
-after an hour; the ECO stage that is to repair the routed design (`make
-eco`) has not yet completed a run.
+**Status: not signed off.** The RTL frozen at the commit "Present each
+transmit port from two output registers in turn" was revised once, each
+change for a reported reason: the scheduler's lone-port rule (fanouts three
+and four), zero SRAM read data in test mode (scan capture) and nine copies
+of each transmit queue's select (the worst path of route-11). The revised
+design was routed and streamed and the whole sign-off has run on it in both
+workload variants (run route-14, `FLOW_VARIANT=grtonly`, from the flow of
+the commit "Clock each group's scan-enable register from its group's nearest
+tree leaf"). Routing, the deck, IR drop on both workloads, every goal and
+every own check now pass, and function holds on the final netlist (gatesim
+24 of 24, rtl, lvs). The design misses setup by 275 ps and hold by 134 ps,
+802 pins exceed the slew limit at SS, port registers lie up to 160 ps from
+their mean clock arrival, and equiv finds the four scan-enable registers on
+other clocks than the RTL's (SIGNOFF FAIL: equiv, slack, clocks,
+electrical). Every miss stands in `signoff/pending` with its figure. The
+default flow (run route-15), which repairs after global route, had not
+reached detailed route when route-14 was signed off: its repair_design
+after global route now takes under three minutes, but its hold repair ran
+for over two hours. The ECO stage (`make eco`) has not completed a run.
+No release has been made.
 
-The frozen RTL measures 11,481 um² of standard cells after synthesis
-(12,737 um² once every flip-flop is a scan flop) and 25,153 um² of macros.
-At 56% utilization and 1.2:1 this gives a core of 284.796 x 237.330 um and a
-die of 289.116 x 241.650 um, which `flow/config.mk` fixes. After placement
-the cells cover 13,021 um² (run place-8), and 14,453 um² after the tree and
-its repair (run cts-11).
+The frozen RTL measures 11,481 um² of standard cells after synthesis at
+freeze (12,737 um² once every flip-flop is a scan flop) and 25,153 um² of
+macros. At 56% utilization and 1.2:1 this gives a core of 284.796 x 237.330
+um and a die of 289.116 x 241.650 um, which `flow/config.mk` fixes. The
+revised RTL synthesizes to 11,017 um² of standard cells, 77 um² (0.7%) less
+than the frozen RTL with the same flow settings (11,094 um²). After the tree
+and its repair the cells cover 13,945 um² (run cts-14), 58.3% of the core
+with taps and macros (route-14).
 
 ## Targets and results
 
@@ -49,26 +56,31 @@ on the committed RTL; flow figures from the runs recorded in
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Receive beats per 1,000 cycles, fanout 2 | 1000 | 1000 | bench `test=workload` |
-| First receive beat to first transmit beat | at most 12 cycles | 10 | bench, every run that measures it |
-| Throughput at fanouts 1, 3, 4, 8 | min(1, 2/F) | met within one slot of beats per window | bench `test=fanouts`, `test=odd_fanout` |
-| Throughput at fanouts 3 and 4, random lengths | 2/F | 0.6633 and 0.4992 (estimate) | `make model-test`, listed miss |
-| Coverage of lines and branches | 90% | 100% and 100% | `signoff run --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | sign-off run mutants-s3 |
-| Setup slack at SS, functional, after placement | -50 ps or better | -0.8 ps (3 endpoints) | place-8 |
-| Setup and hold, all modes and corners, routed | 0 | setup -270 ps (func, SS, 2,241 endpoints), output setup -124 ps; hold -162 ps at SS and -169 ps at TT and FF (up to 2,802 endpoints); capture and shift setup met | route-11, sign-off |
-| Placed standard cells | about 50,000 | 86,272; 100,342 after the tree and repair | place-8, cts-11 |
-| Utilization at the outline | 56% | 56.9% placed, 59.0% routed | place-8, route-11 (`make signoff-checks`) |
-| Outline | near 1.2:1 | 284.8 x 237.3 um core | place-8 |
-| Global-route overflow | 0 | 0 (9 min 25 s, 1,438 mm) | route-11 |
-| SLVT share | at most 28% of cells | 4.2% placed, 4.51% routed | place-8, route-11 |
-| Hold-buffer share | under 8% of cell area | 5.05% (10,003 buffers; repair stopped at its bound) | route-11 |
-| Static IR drop, both workloads | 2.4% | functional 6.12% VDD and 4.47% VSS (listed miss); scan shift 1.60% | route-11, sign-off |
-| Scan chains | 16, within 2% | 1,075 to 1,079 flops (0.37%); all 16 flush on the final netlist | place-8, route-11 |
-| Shift-edge offset between groups | 2.5 ns within 0.25 ns | 2,310 to 2,697 ps at SS after the tree; 2,125 to 2,813 ps at SS routed (listed miss) | cts-11, route-11 |
-| DRC, LVS | clean | not run | |
+| Receive beats per 1,000 cycles, fanout 2 | 1000 | 1000; 1000 on the final netlist | bench `test=workload`; route-14 gatesim |
+| First receive beat to first transmit beat | at most 12 cycles | 10 | bench and route-14 sign-off |
+| Receive beats per 1,000 cycles, fanout 3, random lengths | at least 666 | 667 | bench `test=odd_fanout`, route-14 sign-off |
+| Receive beats per 1,000 cycles, fanout 4, random lengths | at least 500 | 500 | bench `test=fanouts`, route-14 sign-off |
+| Coverage of lines and branches | 90% | 100% and 100% | route-14 sign-off |
+| Mutants caught | 85% and 70% | 29 of 30, 20 of 20 | route-14 sign-off |
+| Setup and hold, all modes and corners, routed | 0 | functional setup -275 ps at SS (783 endpoints), output setup -188 ps (1,090 outputs); hold -134 ps at SS, -113 ps at TT, -123 ps at FF (up to 4,339 endpoints); shift and capture hold -79 to -97 ps; shift and capture setup met (listed misses) | route-14 sign-off |
+| Slew, capacitance and fanout | Liberty and SDC limits | 802 pins over 320 ps at SS, worst 815 ps on SE pins (listed miss) | route-14 sign-off |
+| Port skew at port registers | 50 ps | 160 ps at SS, 530 of 3,190 registers over (listed miss) | route-14 sign-off |
+| Clock pin slew | 60 ps | 301 ps at TT, 311 pins over (listed miss) | route-14 sign-off |
+| Functional skew over core_clk registers | no bar yet in the specification | 313 ps at SS, 230 ps at FF routed | route-14 (`make signoff-checks`) |
+| Placed standard cells | about 50,000 | 94,606 after the tree and repair | cts-14 |
+| Die area | at most 69,870 um² | 69,865 um² | route-14 sign-off |
+| Utilization at the outline | 56% | 58.26% routed | route-14 (`make signoff-checks`) |
+| Global-route overflow | 0 | 0 (4 min 19 s, 1,364 mm) | route-14 |
+| Router violations and deck markers | 0 | 0 and 0 | route-14 sign-off |
+| SLVT share | at most 28% of cells | 3.93% | route-14 |
+| Hold-buffer share | under 8% of cell area | 4.96% (9,483 buffers; repair stopped at its bound) | cts-14, route-14 |
+| Static IR drop, both workloads | 2.4% | functional 1.91% VDD and 2.38% VSS at 120.8 mW; scan shift 0.54% at 43.2 mW | route-14 sign-off |
+| Scan chains | 16, within 2% | 1,080 to 1,085 flops (0.46%); all 16 flush and capture without X on the final netlist | route-14 (`make signoff-checks`) |
+| Shift-edge offset between groups | 2.5 ns within 0.25 ns | 2,252 to 2,723 ps at SS and 2,314 to 2,668 ps at FF routed | route-14 (`make signoff-checks`) |
+| Equivalence with the synthesized netlist | every register and output | 1,284 outputs and 17,313 next states equal; the four scan-enable registers' clocks differ (listed miss) | route-14 sign-off |
 
-The placed design is 73% over the planned 50,000 cells. `SLOTS` was set to 32,
+After the tree and its repair the design holds 94,606 cells (cts-14), 89%
+over the planned 50,000. `SLOTS` was set to 32,
 the value nearest the plan, after synthesis at 64 slots gave 109,268 cells
 (run place-1). The transmit ports' 576-bit queues and output registers and
 the slot table make up most of the difference.
@@ -104,6 +116,17 @@ no check fails on yet:
   such mutants aside did not finish within its time limit. Only a shift of
   the stitched netlist with the mutation could show the fault, and none has
   been simulated.
+- The bench case that catches a lone port taking the wrong copy (run
+  `backpressure`) depends on three chunks arriving back to back with the
+  write buffer empty. A change of the scheduler's pipeline can leave it
+  passing on a correct design without catching that fault; the mutants run
+  would then show the survivor again.
+- The test-mode check of run `resets` allows up to six beats with data per
+  port after test mode is entered, a bound reasoned from the port credits
+  and not given by the specification (four were seen).
+- The fanout three and four figures read 666 or 667 and 500 over seeds 1 to 25,
+  and the fanout four figure has no margin: a seed that loses one beat in
+  8,000 cycles reads 499.
 - The comment on PORT_CREDITS in `rtl/wetherby_pkg.sv` still names a skid
   register, which the two output registers replaced.
 
