@@ -58,9 +58,11 @@ proc scan_group {inst} {
     error "scan: [$inst getName] is clocked from $root"
 }
 
-# True if the net comes from the port through at most three buffers or inverters
+# True if the net comes from the port through at most three buffers or
+# inverters, or ::from_port_depth less one where that is set
 proc from_port {net port} {
-    for {set level 0} {$level < 4} {incr level} {
+    set depth [expr {[info exists ::from_port_depth] ? $::from_port_depth : 4}]
+    for {set level 0} {$level < $depth} {incr level} {
         foreach bterm [$net getBTerms] {
             if {[$bterm getName] eq $port} {
                 return 1

@@ -8,32 +8,11 @@
 set root $::env(WETHERBY_ROOT)
 read_db $::env(WETHERBY_ODB)
 source $root/flow/setup.tcl
-source $root/flow/scan.tcl
-
 # Placement buffers test_mode, which feeds some 2,300 gates since the SRAM
-# wrappers zero their read data in test mode, deeper than the three stages
-# that the floorplan's scan scripts walk, so this walk back to a port goes
-# up to twelve buffers or inverters.
-proc from_port {net port} {
-    for {set level 0} {$level < 12} {incr level} {
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getName] eq $port} {
-                return 1
-            }
-        }
-        set next ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
-                set next [[[$iterm getInst] findITerm A] getNet]
-            }
-        }
-        if {$next eq "" || $next eq "NULL"} {
-            return 0
-        }
-        set net $next
-    }
-    return 0
-}
+# wrappers zero their read data in test mode, deeper than the floorplan's
+# walk back to a port, so this one goes up to twelve stages.
+set ::from_port_depth 12
+source $root/flow/scan.tcl
 
 set failures 0
 # Known misses stand in signoff/pending under the key flow-check/ITEM. A
