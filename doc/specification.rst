@@ -635,9 +635,13 @@ The tree builder balances the group trees for core_clk only, and in run cts-9
 the shift-edge offsets missed for that reason. Since run cts-10 each shift
 clock passes a string of delay buffers ahead of its root mux, which brings the
 middle of every tree's late arrivals to the latest tree's. Each group's
-scan-enable flip-flop (section 8.4) is clocked from the end of its string. In
-run route-11 it was clocked ahead of the string, and group 3's register was
-clocked 747 ps ahead of the mean arrival of shift_clk3 at SS.
+scan-enable flip-flop (section 8.4) is a sink of its group's own tree. In run
+route-11 it was clocked from the shift clock ahead of the string, 747 ps ahead
+of the mean arrival of shift_clk3 at SS, which is a race with the group's
+flip-flops on the same shift edge at every SE pin (9,915 hold endpoints in run
+cts-13 even behind the string). Run route-14 moved it onto a tree leaf in the
+flow, which removed the race but left its clock unlike the RTL's, so the RTL
+now clocks it from the group clock.
 
 The flip-flops and the clock-tree buffers (BUFx12) are LVT, because the first
 threshold voltage named in ASAP7_USE_VT (LVT RVT SLVT) gives both. LVT lowers
@@ -691,8 +695,10 @@ mode is entered, and the core is reset after it is left.
 8.4 Scan enables and modes
 --------------------------
 
-Each group's scan enable is a flip-flop on the group's own shift clock
-(u_test.g_group[g].scan_enable_q) that samples scan_en, ANDed with test_mode.
+Each group's scan enable is a flip-flop on the group's own clock, the root
+mux's output (u_test.g_group[g].scan_enable_q), that samples scan_en, ANDed
+with test_mode. In functional mode it samples scan_en on core_clk, and
+test_mode masks its output.
 It drives the scan enables of the group's flip-flops and the test enables of
 its clock gates. The tester changes scan_en one shift cycle ahead of the first
 edge that must use it, which gives each group's enable tree a whole 10 ns

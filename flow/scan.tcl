@@ -4,8 +4,8 @@
 # A flip-flop belongs to the shift group whose root mux drives its clock,
 # through clock gates, buffers and inverters. The fabric-domain registers hang
 # on u_fabric_mux and belong to group 1. Registers clocked straight from
-# test_clk (the divider) or from a shift buffer (the scan-enable registers)
-# make the test clocks and take no part in scan.
+# test_clk (the divider) make the test clocks, and the scan-enable registers
+# launch their group's enable; neither takes part in scan.
 
 # Instance that a clock net comes from: a root mux, a shift buffer or a port
 proc clock_root {net} {
@@ -45,6 +45,9 @@ proc clock_root {net} {
 
 # {group domain} of a flip-flop, or {} for the test clock registers
 proc scan_group {inst} {
+    if {[regexp {^u_test\.g_group\\?\[\d\\?\]\.scan_enable_q} [$inst getName]]} {
+        return {}
+    }
     set root [clock_root [[$inst findITerm CLK] getNet]]
     if {[regexp {^u_test\.g_group\\?\[(\d)\\?\]\.u_core_mux\.u_cell$} $root -> group]} {
         return [list $group core]

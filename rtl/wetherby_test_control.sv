@@ -63,8 +63,10 @@ module wetherby_test_control (
     );
 
     // The tester changes scan_en one shift cycle ahead, so this register
-    // gives the group's enable tree a whole shift period.
-    always_ff @(posedge shift_clock[g]) begin
+    // gives the group's enable tree a whole shift period. It is clocked from
+    // the group's own clock, on the same tree as the flip-flops it enables,
+    // so that the enable never changes ahead of their shift edge.
+    always_ff @(posedge group_clock[g]) begin
       scan_enable_q <= scan_en;
     end
 

@@ -151,7 +151,7 @@ foreach name $unscanned {
     if {[regexp {^u_test\.divider_j} $name]} {
         set reason($name) "shift clock divider on test_clk, makes the shift clocks"
     } elseif {[regexp {^u_test\.g_group\[(\d)\]\.scan_enable_q} $name -> group]} {
-        set reason($name) "scan enable of group $group, samples scan_en on shift_clk$group"
+        set reason($name) "scan enable of group $group, samples scan_en on the group clock (shift_clk$group in test mode)"
     } else {
         error "scan_description: $name is neither scanned nor a test clock or enable register"
     }
