@@ -92,8 +92,9 @@ fails any more; the rows are removed. The misses::
     fail slew/func/TT: 300.89 ps (at most 60), u_scheduler.u_crossbar_low.g_port[0].data_q[0]$_DFF_P_/CLK; 311 of 17313 pins over
 
 The scan-enable registers' new clocks are the price of ending the hold race
-at the SE pins (cts-13); the RTL must clock them from the group clock for
-equiv to hold. The capture item of the clocks check (747 ps in route-11)
+at the SE pins (cts-13). The RTL now clocks them from the group clock
+(commit "Clock each group's scan-enable register from its group clock in the
+RTL"), which no layout has run yet. The capture item of the clocks check (747 ps in route-11)
 passes. Port skew and clock slew follow from the tree's far leaves and
 trunks (cts-14). The output budget now misses on most transmit outputs: the
 transmit read pointer that selects between the two output registers runs

@@ -32,7 +32,8 @@ every own check now pass, and function holds on the final netlist (gatesim
 802 pins exceed the slew limit at SS, port registers lie up to 160 ps from
 their mean clock arrival, and equiv finds the four scan-enable registers on
 other clocks than the RTL's (SIGNOFF FAIL: equiv, slack, clocks,
-electrical). Every miss stands in `signoff/pending` with its figure. The
+electrical). The RTL has since been changed to clock those registers from
+their group clocks, which no layout has run yet. Every miss stands in `signoff/pending` with its figure. The
 default flow (run route-15), which repairs after global route, had not
 reached detailed route when route-14 was signed off: its repair_design
 after global route now takes under three minutes, but its hold repair ran
