@@ -175,10 +175,17 @@ took 160 s::
 Setup repair took it to -72.6 ps over 1,867 endpoints (global-route
 parasitics, flow constraints). Hold repair then found 5,817 endpoints, the
 worst -84 ps, and worked through them at about ten iterations a minute, each
-buffer rerouted globally; at 23:14, two hours in, it had inserted 6,576
-buffers and left -78 ps and -9.6 ns of hold TNS. Those hold misses follow from
+buffer rerouted globally. It converged after 2 h 59 min with 9,265 buffers
+more, on top of the tree stage's 9,483::
+
+    final |       0 |    9265 |            0 |    +2.9% |  10.001 |   0.000 | u_receive.input_check_q[61]$_DFF_P_/D
+    Took 10734 seconds: repair_timing -setup_margin 0 -hold_margin 10 -repair_tns 5 -verbose
+
+With both repairs the hold buffers come to about 1,370 um² by the tree
+stage's average, near 10% of cell area against the 8% bound (an estimate;
+the own check has not run on route-15). Those hold misses follow from
 the clock tree's growth of skew with routed parasitics (cts-14's survey),
-so the tree, not the repair, is their cause. route-15 had not reached
+so the tree, not the repair, is their cause. route-15 had not finished
 detailed route when this record was written.
 
 Not run: the ECO stage (``make eco``), which stops by design above 2,000

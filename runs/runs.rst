@@ -246,12 +246,12 @@ column gives the router's remaining violations and the deck's markers.
      - 0 router, 0 deck
    * - route-15
      - tree of cts-14 (default flow)
-     - global route with repair, hold repair still running at 23:14
+     - global route with repair (hold repair converged after 2 h 59 min with 9,265 buffers); detailed route not finished
      - not read
      - not read
      - -72.6 (global route, flow constraints)
      - -4,415.8
-     - -78.4 (global route, in repair)
+     - +10.0 (global route, after repair)
      - 0
      - not run
 

@@ -33,11 +33,11 @@ every own check now pass, and function holds on the final netlist (gatesim
 their mean clock arrival, and equiv finds the four scan-enable registers on
 other clocks than the RTL's (SIGNOFF FAIL: equiv, slack, clocks,
 electrical). The RTL has since been changed to clock those registers from
-their group clocks, which no layout has run yet. Every miss stands in `signoff/pending` with its figure. The
-default flow (run route-15), which repairs after global route, had not
-reached detailed route when route-14 was signed off: its repair_design
-after global route now takes under three minutes, but its hold repair ran
-for over two hours. The ECO stage (`make eco`) has not completed a run.
+their group clocks, which no layout has run yet. Every miss stands in
+`signoff/pending` with its figure. The default flow (run route-15), which repairs after global route, had not
+finished when route-14 was signed off: its repair_design after global route
+now takes under three minutes, but its hold repair took three hours and
+9,265 more buffers. The ECO stage (`make eco`) has not completed a run.
 No release has been made.
 
 The frozen RTL measures 11,481 um² of standard cells after synthesis at
