@@ -138,7 +138,7 @@ export WETHERBY_SDC            = $(SDC_FILE)
 # ------------------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------------------
-export PRE_GLOBAL_ROUTE_TCL    = $(WETHERBY_ROOT)/flow/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL    = $(WETHERBY_ROOT)/flow/route_repair.tcl
 export POST_GLOBAL_ROUTE_TCL   = $(WETHERBY_ROOT)/flow/route_report.tcl
 
 # ------------------------------------------------------------------------------

@@ -74,14 +74,19 @@ set hold_failures  [sta::endpoint_violation_count min]
 summary loaded "[llength [$block getInsts]] instances, $setup_failures setup and $hold_failures hold\
  failures; [slack_summary]"
 
-# An ECO mends a few hundred endpoints. On the database of run cts-9 this
-# view had 28 setup and under 470 hold failures. With thousands, the design
-# needs the flow's repair after global route: on grtonly, with over 5,000,
-# setup sizing alone ran for 30 minutes without ending.
-set failure_limit 2000
-if {$setup_failures > $failure_limit || $hold_failures > $failure_limit} {
+# Setup is mended here by sizing alone, for a few hundred endpoints. On the
+# database of run cts-9 this view had 28 setup failures; with thousands the
+# design needs the flow's repair after global route: on grtonly, with over
+# 5,000, setup sizing alone ran for 30 minutes without ending.
+# Hold is repaired here and nowhere before (flow/route_repair.tcl), so every
+# hold failure of the design comes to this step: 5,539 endpoints failed hold
+# by the 10 ps margin at route-21's global route. A count near twice that
+# points at a broken clock or constraint rather than at the tree's skew.
+set setup_limit 2000
+set hold_limit  10000
+if {$setup_failures > $setup_limit || $hold_failures > $hold_limit} {
     utl::error FLW 912 "$setup_failures setup and $hold_failures hold failures, over the ECO's\
- $failure_limit: repair the design in the flow"
+ $setup_limit and $hold_limit: repair the design in the flow"
 }
 
 # ------------------------------------------------------------------------------
@@ -106,6 +111,8 @@ summary setup [slack_summary]
 # ------------------------------------------------------------------------------
 # Hold at both corners
 # ------------------------------------------------------------------------------
+# This is the design's only hold repair: the tree stage repairs nothing and
+# the repair after global route mends setup alone (flow/route_repair.tcl).
 # New buffers are capped by the count that keeps the hold buffers under 7.5%
 # of the cell area, with BUFx2 as the hold buffer.
 #

@@ -110,7 +110,7 @@ CTS_INPUTS           = flow/clock_detach.tcl flow/clock.tcl flow/clock_leaves.tc
                        flow/shift_balance.tcl scripts/clock_trees.tcl constraints/wetherby_flow.sdc
 CTS_REPORT_INPUTS    = flow/report_stage.tcl scripts/clock_report.tcl scripts/clock_trees.tcl constraints/wetherby_func.sdc \
                        constraints/wetherby_shift.sdc constraints/wetherby_capture.sdc
-ROUTE_GLOBAL_INPUTS  = flow/route_layers.tcl flow/route_report.tcl
+ROUTE_GLOBAL_INPUTS  = flow/route_repair.tcl flow/route_layers.tcl flow/route_report.tcl
 ROUTE_INPUTS         = flow/config.mk
 FINISH_INPUTS        = flow/final_report.tcl
 
