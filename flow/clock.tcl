@@ -279,6 +279,9 @@ write_db $::env(RESULTS_DIR)/4_1_pre_repair.odb
 # Timing repair
 # ------------------------------------------------------------------------------
 # The tree is balanced for global-route parasitics, against which the
-# placement estimate reads up to 140 ps of false skew, so setup and hold are
-# repaired once, after global route, by the flow's own step with the same
-# parasitics. The stage's reports read the tree with placement parasitics.
+# placement estimate reads up to 140 ps of false skew, so nothing is
+# repaired here: setup is repaired after global route by the flow's own step
+# with the same parasitics, and hold in the ECO stage on the extracted
+# design once its clock leaves are tuned (flow/route_repair.tcl,
+# flow/eco.tcl). The stage's reports read the tree with placement
+# parasitics.
