@@ -408,7 +408,7 @@ column gives the router's remaining violations and the deck's markers.
      - 2,041 router (unchanged over 20 passes)
    * - eco-4
      - route-21's routed database
-     - ECO clock step as eco-3 without the scan-enable nets, the whole design routed again from its guides (45 min on 8 threads), extracted; own clock checks; repair step running at landing
+     - ECO clock step as eco-3 without the scan-enable nets, the whole design routed again from its guides (45 min on 8 threads), extracted; own clock checks; repair step (changed nets routed) stopped twice by DRT-1231 and ended by the end of the session in its third attempt
      - not read
      - not read
      - -44.7 at load
@@ -426,6 +426,36 @@ column gives the router's remaining violations and the deck's markers.
      - -18.0 FF at load, +10.0 after repair
      - not run
      - not routed
+   * - route-22
+     - tree of cts-20 (route-21's stages up to the tree), commit "Hold repair moves from the repair after global route to the ECO stage"
+     - global route with repair of slew, capacitance and setup only (28 min 18 s, setup 912 s), detailed route (38 min 42 s on 8 threads), finish
+     - not read
+     - not read
+     - +0.1 (global route, 0 endpoints)
+     - not read
+     - -101.7 SS, -91.2 FF, 3,969 endpoints (left to the ECO)
+     - 0
+     - 0 router
+   * - eco-5
+     - route-22's routed database, ``make signoff`` of the same commit
+     - ECO clock step (1,918 buffers added, 14 out, whole route 0 violations), repair step (setup sizing, 10,446 hold buffers, whole route), sign-off
+     - not read
+     - 761.5 in hold buffers (5.31%)
+     - -24.4 SS, 157 endpoints (sign-off); output -8.8
+     - -1,465
+     - -18.0 FF, 14 to 16 endpoints; -8.5 TT, 1 (sign-off)
+     - not run
+     - 54 router, 6 deck markers (sign-off)
+   * - rc-2
+     - clean build of commit "Global-route hook comment: route-21's repair call was setup and hold together" (``make signoff``)
+     - started at commit "Hold repair moves from the repair after global route to the ECO stage": tree stage 30 min 4 s, global route 29 min 49 s with the same report lines as route-22; continued at the named commit, whose changed comment in the global-route hook runs that stage again; running at landing
+     - not read
+     - not read
+     - +0.1 (global route)
+     - not read
+     - -101.7 SS, -91.2 FF (global route)
+     - 0
+     - not finished
 
 2 Records
 =========
@@ -452,3 +482,4 @@ The records of the runs that decided something follow.
 .. include:: cts-15.rst
 .. include:: cts-17.rst
 .. include:: eco-clock.rst
+.. include:: hold-eco.rst
