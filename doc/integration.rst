@@ -447,34 +447,26 @@ the run named in its row.
 ================================ ===============================================================
 Item                             Figure
 ================================ ===============================================================
-Setup and hold                   route-20, routed, before its ECO stage (sign-off's slack check
-                                 run alone): functional setup at SS -49.0 ps over 255 endpoints,
-                                 output setup -23.4 ps on 2 transmit outputs, hold -10.8 ps at
-                                 SS (5 endpoints), -2.6 ps at TT (4), -14.1 ps at FF (123), and
-                                 -7.8 ps at FF in shift and capture (58). eco-4's repair step
-                                 met setup and hold at its 10 ps margin on its own timing (not a
-                                 sign-off).
-Slew                             route-20, before its ECO stage: 14 pins over the 320 ps limit
-                                 at SS, worst 364.8 ps at two transmit-queue leaf clock buffer
-                                 inputs.
-Clock port skew and slew         route-20, before its ECO stage: port registers up to 78.5 ps
-                                 from the mean clock arrival at SS (83 of 3,187 over 50 ps) and
-                                 56.9 ps at TT (58); clock pins up to 77.4 ps of slew at TT (5
-                                 over 60 ps).
+Setup and hold                   eco-5 (sign-off of route-22 after its ECO stage, not a clean
+                                 build): functional setup at SS -24.4 ps over 157 endpoints,
+                                 output setup -8.8 ps on 27 transmit outputs, hold -8.5 ps at
+                                 TT (1 endpoint) and -18.0 ps at FF (14 in func, 16 in shift
+                                 and capture), all on one scan input.
+Slew                             eco-5: 5 pins over the 320 ps limit at SS, worst 327.6 ps.
+Clock port skew and slew         eco-5: port registers up to 61.6 ps from the mean clock
+                                 arrival at SS (64 of 3,187 over 50 ps) and 52.1 ps at TT (23);
+                                 clock pins up to 114.7 ps of slew at TT (11 over 60 ps).
+Record                           runs/signoff.csv holds route-14's figures; eco-5's differ.
 Functional skew                  Every core_clk register within 50 ps of the mean
-                                 (specification, section 8.2). route-21: up to 131.3 ps at SS
-                                 and 122.1 ps at FF (752 and 689 over); eco-4, after the ECO
-                                 stage's clock step: 55.4 ps at SS (43 over) and 39.1 ps at FF
-                                 (pass).
-Equivalence                      route-14: the four group scan-enable registers on other clocks
-                                 than the RTL's; the RTL has changed since and no routed
-                                 database of it has been compared.
-ECO stage                        Has not completed a run: rc-1 stopped with GRT-0116 in the
-                                 ECO's incremental global route; eco-4's routing of its repair
-                                 stopped once with DRT-1231 and was running again at the last
-                                 landing.
-Repair after global route        Ends, in 2 h 13 min with 4,836 hold buffers from 5,539 hold
-                                 endpoints (route-21).
+                                 (specification, section 8.2). eco-5 after its clock step:
+                                 65.0 ps at SS (405 over) and 48.2 ps at FF (pass); eco-4:
+                                 55.4 and 39.1 ps.
+Routing, deck and LVS            eco-5: 54 router violations, 6 deck markers and 6 LVS
+                                 shorts, all but one violation in one 11 by 10 um window at
+                                 the west edge, where the ECO's hold buffers for the receive
+                                 inputs crowd.
+ECO stage                        Completes (eco-5), but its repair step's route leaves the
+                                 violations above.
 rx_tready path                   rx_tvalid and rx_tlast reach the rx_tready register through one
                                  gate level.
 ================================ ===============================================================

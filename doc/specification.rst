@@ -668,8 +668,10 @@ within about 25 ps of the SPEF on every branch. So the tree stage routes the
 design globally after the tree and balances the leaves at those parasitics:
 a leaf that is late takes its clock one tree buffer higher where that gains,
 and each early leaf gets a string of buffers ahead of its leaf buffer up to
-the 90th percentile of all leaves' arrivals (flow/clock_balance.tcl). Setup
-and hold are then repaired once, after global route. Clock nets route on M6
+the 90th percentile of all leaves' arrivals (flow/clock_balance.tcl). Slew,
+capacitance and setup are then repaired after global route; hold is repaired
+once, in the ECO stage, after the leaves are tuned on the routed design (see
+below). Clock nets route on M6
 and M7, the widest signal layers, of which M7 is the least used, so that a
 fresh global route detours them little from the route that the balance saw;
 leaf buffers sit at the centre of their registers, and a register that the
@@ -690,7 +692,16 @@ changed nets), since routing only the changed nets left violations that no
 pass mended, and extracted again before the repair reads it. On route-21
 the step took the registers from up to 131.3 ps from the mean at SS and
 122.1 ps at FF (752 and 689 over 50 ps) to 55.4 and 39.1 ps (43 and none
-over), with 1,896 buffers added (run eco-4).
+over), with 1,896 buffers added (run eco-4). On route-22, the same tree routed
+before any hold repair, it left 65.0 ps at SS (405 over) and 48.2 ps at FF
+(eco-5).
+
+The repair then mends setup by sizing and hold by buffers at both corners
+with a 10 ps margin on the extracted parasitics, and the design is routed and
+extracted once more. Hold is left to this step because the leaves move here:
+on route-21 the hold repair after global route took about 2 hours, and the
+clock step then left 950 hold failures that the ECO's repair mended in 8.4
+minutes (eco-4).
 
 In capture a functional path from one group to the next (0 to 1, 1 to 2, 2 to 3
 and 3 to 0) has 2.5 ns, and a path in the other direction has 7.5 ns. Hold

@@ -9,80 +9,44 @@ from the receive port to the transmit ports. Software sets up the trees and
 reads counters over AHB-Lite on its own clock. The block is one flat level,
 `wetherby`, in ASAP7 at 1.0 GHz, with `SLOTS` = 32 slots of 2 KB.
 
-![Layout of wetherby at run eco-4, registers coloured by unit](runs/eco-4.png)
+![Layout of wetherby at run eco-5, registers coloured by unit](runs/eco-5.png)
 
-Layout at run eco-4 (route-21 after the ECO stage's clock step): the four macro columns stand on the south edge,
-each column's macros two rows apart, with the receive unit (blue) and
-channel L's write path (purple) on the west, the slot table (red) across the
-north of the middle, the control registers (pink) in the middle, and the
-transmit unit (brown) in the east and reaching into the middle. Grey cells
-are logic that synthesis no longer names by unit, and fill.
+Layout at run eco-5 (route-22 after the ECO stage): the four macro columns
+stand on the south edge, each column's macros two rows apart, with the
+receive unit (blue) and channel L's write path (purple) on the west, the
+slot table (red) across the north of the middle, the control registers
+(pink) in the middle, and the transmit unit (brown) in the east and reaching
+into the middle. Grey cells are logic that synthesis no longer names by
+unit, and fill.
 
-**Status: not signed off.** The RTL frozen at the commit "Present each
-transmit port from two output registers in turn" was revised once, each
-change for a reported reason: the scheduler's lone-port rule (fanouts three
-and four), zero SRAM read data in test mode (scan capture) and nine copies
-of each transmit queue's select (the worst path of route-11); since then the
-group scan-enable registers are clocked from their group clocks. The last
-whole sign-off ran on route-14 (`FLOW_VARIANT=grtonly`, from the flow of the
-commit "Clock each group's scan-enable register from its group's nearest
-tree leaf"): routing, the deck, IR drop on both workloads, every goal and
-every own check passed, and function held on the final netlist (gatesim 24
-of 24, rtl, lvs), but it missed setup by 275 ps and hold by 134 ps, 802 pins
-exceeded the slew limit at SS, port registers lay up to 160 ps from their
-mean clock arrival, and equiv found the four scan-enable registers on other
-clocks than the RTL's (SIGNOFF FAIL: equiv, slack, clocks, electrical).
+**Status: not signed off, and release 1.0 is not made.** The last whole
+sign-off ran on eco-5: `make signoff` of the commit "Hold repair moves from
+the repair after global route to the ECO stage", in a checkout whose stages
+up to the clock tree were route-21's (the same tree as a clean build gives;
+runs/hold-eco.rst), so it is not a clean build. Its verdict is SIGNOFF FAIL: 20
+checks passed, among them bench, coverage, mutants, gatesim, equiv, crossings,
+ir, power and the goals; routing, drc and lvs failed on one crowded window
+(54 router violations, 6 deck markers, 6 shorts), record failed because
+`runs/signoff.csv` still holds route-14's figures, equiv failed only on its
+stale pending row (now removed), and slack, clocks and electrical stayed
+open with the figures below.
 
-Most of those misses came from the clock tree, and the cause is now found:
-the tree builder balances at placement parasitics, which put route-14's
-transmit branches 100 to 140 ps earlier than the routed SPEF, while a global
-route comes within about 25 ps (runs/cts-15.rst). The tree stage therefore
-routes the design globally and balances the leaves there
-(`flow/clock_balance.tcl`): on the tree of run cts-16 every register lies
-within 657 to 702 ps at SS, against 504 to 782 ps for the same tree
-unbalanced. Routed without any timing repair (run route-18, variant
-grtonly, part of the sign-off), that tree puts 93% of the registers within
-50 ps of the mean at SS (deviation 27.6 ps against route-14's 51.6), and
-setup misses by 101 ps instead of 275 with no repair at all; sign-off's
-clocks check on it finds 20 port registers over the 50 ps bound at SS (530
-in route-14) and 14 clock pins over 60 ps of slew (311).
-
-A fresh global route, as the next stage makes, still moved the transmit
-queues' leaves up to 80 ps later than the balance had seen. Clock nets now
-route on M6 and M7, the widest and least used signal layers (runs/cts-17.rst):
-a fresh route of that tree (cts-18) puts the registers within 612 to 735 ps
-at SS with a deviation of 18.7 ps (23.1 from M5), and the repair after
-global route then meets setup (route-20, route-21). Its hold repair ends,
-but slowly (2 h 13 min and 4,836 hold buffers in route-21), and the routed
-registers still part: route-21 routed with no violation, and on its SPEF
-they lie up to 131 ps from the mean at SS and 122 ps at FF (752 and 689
-over the 50 ps bound), the latest on one wide net of the first transmit
-port's queue.
-
-Within a leaf the registers lie within about a picosecond of each other, so
-the ECO stage now starts by tuning whole leaves on the routed SPEF, at SS and
-FF together (`flow/eco_clock.tcl`, runs/eco-clock.rst): each leaf gets the
-number of buffers that makes the larger of its two errors least, and the
-design is routed again from its guides and extracted. On route-21 (run
-eco-4) that took 45 minutes, routed with 0 violations, and brought the
-registers to within 55.4 ps of the mean at SS (43 over the bound) and
-39.1 ps at FF (passing). Routing only the changed nets had left thousands of
-violations that no pass mended (eco-2, eco-3). The repair step that follows
-met setup and hold at its 10 ps margin on the step's extraction, with
-14,251 hold buffers (7.10% of the cell area), the new skews having brought
-950 hold failures; its route of the changed nets stopped once with
-DRT-1231 and was running again at landing, with the sign-off after it. As
-every route of the changed nets alone has stopped so, the repair step now
-routes the whole design again as the clock step does (not yet run).
-
-A clean build of the commit "Record sign-off's clocks check on route-20
-before its ECO stage" (run rc-1, `make signoff`) reproduced route-21's
-finished database to the bit, and then its ECO stage stopped with GRT-0116,
-congestion in the global route of its changed nets, which that session
-routed without the flow's routing layers (the sessions now read them; that
-this was the cause is not shown). So no routed database of the balanced tree has passed
-through a whole `make signoff`, and no release has been made. Every miss
-stands in `signoff/pending` with its figure.
+A whole `make signoff` now takes about six and a half hours on 8 threads
+(synthesis to global route 73 minutes in rc-2, detailed route 39, the ECO
+stage about 3 hours, the sign-off about 50 minutes): the repair after global
+route mends slew, capacitance and setup only (28 minutes, against 2 h 29 min
+with hold),
+and the ECO stage tunes the clock leaves on the routed SPEF, repairs hold
+once at both corners on extracted parasitics, and routes the whole design
+again each time. The remaining misses come from two causes, both recorded
+in runs/hold-eco.rst: the detailed route varies the leaves' arrivals by tens
+of picoseconds from run to run (registers up to 65.0 ps from the mean at SS
+after the clock step of eco-5, 55.4 ps in eco-4, against the 50 ps of the
+specification), and the receive inputs need about 100 ps of hold delay each
+at SS, whose buffer chains crowd the west edge until the ECO's route leaves
+54 violations there. A clean release candidate (rc-2) of the commit
+"Global-route hook comment: route-21's repair call was setup and hold
+together" was past its global route at landing and had not finished.
 
 The frozen RTL measures 11,481 um² of standard cells after synthesis at
 freeze (12,737 um² once every flip-flop is a scan flop) and 25,153 um² of
@@ -93,6 +57,19 @@ than the frozen RTL with the same flow settings (11,094 um²). After the tree
 and its repair the cells cover 13,945 um² (run cts-14), 58.3% of the core
 with taps and macros (route-14).
 
+## Exit criteria
+
+The five exit criteria of the requirements, against the last whole sign-off
+(eco-5, not a clean build):
+
+| Criterion | Met | Figure | Run |
+|---|---|---|---|
+| Setup and hold in all three modes at both corners | no | setup -24.4 ps at SS (157 endpoints) and -8.8 ps on 27 outputs; hold -8.5 ps at TT and -18.0 ps at FF on one scan input | eco-5 sign-off |
+| IR drop on both workloads | yes | functional 1.94% on VDD and 2.36% on VSS at 124.4 mW; scan shift 0.44% and 0.45% at 43.9 mW | eco-5 sign-off |
+| Shift-edge offset, 2.5 ns within 0.25 ns | yes after the ECO's clock step; not yet read on the final database | 2,333 to 2,651 ps at SS, 2,367 to 2,625 ps at FF | eco-5 clock step |
+| Final-netlist latency and throughput | yes | first beat after 10 cycles (at most 12); 1000, 667 and 500 beats per 1,000 cycles at fanouts two, three and four | eco-5 gatesim |
+| Vt mix and hold-buffer share | yes | SLVT 4.18% of cells (at most 28%); hold buffers 5.31% of cell area (under 8%) | eco-5 (`scripts/check_area.tcl`) |
+
 ## Targets and results
 
 Each figure names the run that gave it. Bench figures come from `make bench`
@@ -101,31 +78,30 @@ on the committed RTL; flow figures from the runs recorded in
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Receive beats per 1,000 cycles, fanout 2 | 1000 | 1000; 1000 on the final netlist | bench `test=workload`; route-14 gatesim |
-| First receive beat to first transmit beat | at most 12 cycles | 10 | bench and route-14 sign-off |
-| Receive beats per 1,000 cycles, fanout 3, random lengths | at least 666 | 667 | bench `test=odd_fanout`, route-14 sign-off |
-| Receive beats per 1,000 cycles, fanout 4, random lengths | at least 500 | 500 | bench `test=fanouts`, route-14 sign-off |
-| Coverage of lines and branches | 90% | 100% and 100% | route-14 sign-off |
-| Mutants caught | 85% and 70% | 29 of 30, 20 of 20 | route-14 sign-off |
-| Setup and hold, all modes and corners, routed | 0 | route-20 (default flow, before its ECO stage): setup -49.0 ps at SS (255 endpoints), output setup -23.4 ps (2 outputs), hold -10.8 ps at SS (5), -2.6 ps at TT (4), -14.1 ps at FF (123), -7.8 ps at FF in shift and capture (58); route-14: setup -275 ps, hold -134 ps; route-18 (no repair): setup -101 ps, hold -154 ps (listed misses) | route-20 sign-off slack check (run alone); route-14 sign-off; route-18 |
-| Slew, capacitance and fanout | Liberty and SDC limits | route-20 (before its ECO stage): 14 pins over 320 ps at SS, worst 365 ps on two transmit-queue leaf buffer inputs; route-14: 802 pins, worst 815 ps; route-18: 225 pins, worst 473 ps (listed misses) | route-20 electrical check (run alone); route-14 sign-off; route-18 |
-| Port skew at port registers | 50 ps | route-20 (before its ECO stage): 78.5 ps at SS (83 of 3,187 over), 56.9 ps at TT (58), pass at FF; route-14: 160 ps at SS (530 over); route-18: 96 ps at SS (20 over) (listed miss) | route-20 clocks check (run alone); route-14 sign-off; route-18 |
-| Clock pin slew | 60 ps | route-20 (before its ECO stage): 77.4 ps at TT, 5 pins over; route-14: 301 ps, 311 pins; route-18: 115 ps, 14 pins (listed miss) | route-20 clocks check (run alone); route-14 sign-off; route-18 |
-| Functional skew over core_clk registers | within 50 ps of the mean (specification, section 8.2) | route-14: up to 170 ps from the mean at SS (5,633 of 17,205 over); route-18: up to 190 ps at SS and 121 ps at FF, 1,202 and 1,304 registers over; route-20: up to 82.3 ps at SS and 79.7 ps at FF, 547 and 767 registers over; route-21: 131.3 and 122.1 ps, 752 and 689 over; eco-4 (route-21 after the ECO stage's clock step): 55.4 ps at SS (43 over), 39.1 ps at FF (pass) (listed miss) | route-14, route-18, route-20 and route-21 before their ECO stage, eco-4 after its clock step (`scripts/clock_report.tcl` on the SPEF) |
-| Placed standard cells | about 50,000 | 94,606 after the tree and repair | cts-14 |
-| Die area | at most 69,870 um² | 69,865 um² | route-14 sign-off |
-| Utilization at the outline | 56% | 58.26% routed | route-14 (`make signoff-checks`) |
-| Global-route overflow | 0 | 0 (4 min 19 s, 1,364 mm) | route-14 |
-| Router violations and deck markers | 0 | 0 and 0 | route-14 sign-off |
-| SLVT share | at most 28% of cells | 3.93% | route-14 |
-| Hold-buffer share | under 8% of cell area | 4.96% (9,483 buffers; repair stopped at its bound) | cts-14, route-14 |
-| Static IR drop, both workloads | 2.4% | functional 1.91% VDD and 2.38% VSS at 120.8 mW; scan shift 0.54% at 43.2 mW | route-14 sign-off |
+| Receive beats per 1,000 cycles, fanout 2 | 1000 | 1000 at RTL and on the final netlist | bench `test=workload`; eco-5 gatesim |
+| First receive beat to first transmit beat | at most 12 cycles | 10 at RTL and on the final netlist | bench; eco-5 gatesim |
+| Receive beats per 1,000 cycles, fanout 3, random lengths | at least 666 | 667 at RTL and on the final netlist | bench `test=odd_fanout`; eco-5 gatesim |
+| Receive beats per 1,000 cycles, fanout 4, random lengths | at least 500 | 500 at RTL and on the final netlist | bench `test=fanouts`; eco-5 gatesim |
+| Coverage of lines and branches | 90% | pass (100% and 100% at route-14) | eco-5 sign-off; route-14 |
+| Mutants caught | 85% and 70% | pass (29 of 30 and 20 of 20 at route-14) | eco-5 sign-off; route-14 |
+| Setup and hold, all modes and corners, routed | 0 | setup -24.4 ps at SS (157 endpoints), output setup -8.8 ps (27 outputs), hold -8.5 ps at TT (1) and -18.0 ps at FF (14 to 16, one scan input); shift and capture setup pass (listed miss) | eco-5 sign-off |
+| Slew, capacitance and fanout | Liberty and SDC limits | 5 pins over 320 ps at SS, worst 327.6 ps; capacitance passes (listed miss) | eco-5 sign-off |
+| Port skew at port registers and clock pin slew | 50 ps and 60 ps | port registers up to 61.6 ps from the mean clock arrival at SS (64 of 3,187 over 50 ps) and 52.1 ps at TT (23 over), pass at FF; clock pins up to 114.7 ps of slew at TT (11 of 17,313 over 60 ps), worst at u_transmit.g_port[0].error_slot_q[0] (listed miss) | eco-5 sign-off |
+| Functional skew over core_clk registers | within 50 ps of the mean (specification, section 8.2) | after the ECO's clock step: 65.0 ps at SS (405 of 17,205 over) and 48.2 ps at FF (pass); eco-4: 55.4 and 39.1 ps; route-22 before the ECO: 125.2 and 99.1 ps by leaf means (listed miss) | eco-5 clock step (`scripts/clock_report.tcl` on its SPEF); eco-4 |
+| Placed standard cells | about 50,000 | 98,793 after the ECO (14,350.8 um², taps and macros apart; 10,446 of them hold buffers) | eco-5 (stage report) |
+| Utilization at the outline | 56% | 58.86% | eco-5 (`scripts/check_area.tcl`) |
+| Die area | at most 69,870 um² | 69,865 um² | eco-5 sign-off (goals) |
+| Global-route overflow | 0 | 0 | route-22 |
+| Router violations and deck markers | 0 | 54 router violations and 6 deck markers, all but one in one 11 by 10 um window at the west edge (listed miss) | eco-5 sign-off |
+| Hold-buffer share | under 8% of cell area | 5.31% (10,446 buffers, 761.5 um²) | eco-5 (stage report) |
+| Static IR drop, both workloads | 2.4% | functional 1.94% VDD and 2.36% VSS at 124.4 mW; scan shift 0.44% VDD and 0.45% VSS at 43.9 mW | eco-5 sign-off |
+| Shift-edge offset between groups | 2.5 ns within 0.25 ns | after the ECO's clock step: 2,333 to 2,651 ps at SS and 2,367 to 2,625 ps at FF (pass) | eco-5 clock step (`scripts/clock_report.tcl`) |
+| Equivalence with the synthesized netlist | every register and output | pass | eco-5 sign-off |
 | Scan chains | 16, within 2% | 1,080 to 1,085 flops (0.46%); all 16 flush and capture without X on the final netlist | route-14 (`make signoff-checks`) |
-| Shift-edge offset between groups | 2.5 ns within 0.25 ns | route-14: 2,252 to 2,723 ps at SS and 2,314 to 2,668 ps at FF; route-18: 2,244 to 2,762 ps at SS (misses by 12 ps each side), 2,306 to 2,724 ps at FF; route-20: 2,351 to 2,660 ps at SS and 2,368 to 2,661 ps at FF (pass); route-21: 2,324 to 2,703 ps at SS and 2,342 to 2,690 ps at FF (pass); eco-4: 2,307 to 2,656 ps at SS and 2,346 to 2,638 ps at FF (pass) | route-14 (`make signoff-checks`); route-18, route-20, route-21 before their ECO stage, eco-4 after its clock step (`scripts/clock_report.tcl`) |
-| Equivalence with the synthesized netlist | every register and output | 1,284 outputs and 17,313 next states equal; the four scan-enable registers' clocks differ (listed miss) | route-14 sign-off |
+| SLVT share | at most 28% of cells | 4.18% (4,129 of 98,793 cells) | eco-5 (`scripts/check_area.tcl`) |
 
-After the tree and its repair the design holds 94,606 cells (cts-14), 89%
-over the planned 50,000. `SLOTS` was set to 32,
+After the ECO the design holds 98,793 cells (eco-5), 98% over the planned
+50,000, of which 10,446 are hold buffers. `SLOTS` was set to 32,
 the value nearest the plan, after synthesis at 64 slots gave 109,268 cells
 (run place-1). The transmit ports' 576-bit queues and output registers and
 the slot table make up most of the difference.
