@@ -191,6 +191,14 @@ record; open slack, clocks, electrical). equiv failed only because its
 pending row no longer matched a failure. The whole run took about 41
 minutes (its clocks check 2,461 s).
 
+The project's own checks (``make signoff-checks``) on the final database:
+registers up to 65.2 ps from the mean clock arrival at SS (386 of 17,205
+over 50 ps, FAIL) and 48.7 ps at FF (PASS); shift-edge offsets 2,334 to
+2,650 ps at SS and 2,362 to 2,626 ps at FF (PASS); utilization 58.86%, SLVT
+4.18% of cells and hold buffers 5.31% of cell area (PASS); 16 chains of
+1,080 to 1,085 flops, every chain flushing on the final netlist, and the
+four-state run (PASS).
+
 What limits the next run, and what it should change:
 
 - The receive inputs' hold. Their budget counts from a register whose clock

@@ -66,7 +66,7 @@ The five exit criteria of the requirements, against the last whole sign-off
 |---|---|---|---|
 | Setup and hold in all three modes at both corners | no | setup -24.4 ps at SS (157 endpoints) and -8.8 ps on 27 outputs; hold -8.5 ps at TT and -18.0 ps at FF on one scan input | eco-5 sign-off |
 | IR drop on both workloads | yes | functional 1.94% on VDD and 2.36% on VSS at 124.4 mW; scan shift 0.44% and 0.45% at 43.9 mW | eco-5 sign-off |
-| Shift-edge offset, 2.5 ns within 0.25 ns | yes after the ECO's clock step; not yet read on the final database | 2,333 to 2,651 ps at SS, 2,367 to 2,625 ps at FF | eco-5 clock step |
+| Shift-edge offset, 2.5 ns within 0.25 ns | yes | 2,334 to 2,650 ps at SS, 2,362 to 2,626 ps at FF, at the flops of the final database | eco-5 (`make signoff-checks`) |
 | Final-netlist latency and throughput | yes | first beat after 10 cycles (at most 12); 1000, 667 and 500 beats per 1,000 cycles at fanouts two, three and four | eco-5 gatesim |
 | Vt mix and hold-buffer share | yes | SLVT 4.18% of cells (at most 28%); hold buffers 5.31% of cell area (under 8%) | eco-5 (`scripts/check_area.tcl`) |
 
@@ -87,7 +87,7 @@ on the committed RTL; flow figures from the runs recorded in
 | Setup and hold, all modes and corners, routed | 0 | setup -24.4 ps at SS (157 endpoints), output setup -8.8 ps (27 outputs), hold -8.5 ps at TT (1) and -18.0 ps at FF (14 to 16, one scan input); shift and capture setup pass (listed miss) | eco-5 sign-off |
 | Slew, capacitance and fanout | Liberty and SDC limits | 5 pins over 320 ps at SS, worst 327.6 ps; capacitance passes (listed miss) | eco-5 sign-off |
 | Port skew at port registers and clock pin slew | 50 ps and 60 ps | port registers up to 61.6 ps from the mean clock arrival at SS (64 of 3,187 over 50 ps) and 52.1 ps at TT (23 over), pass at FF; clock pins up to 114.7 ps of slew at TT (11 of 17,313 over 60 ps), worst at u_transmit.g_port[0].error_slot_q[0] (listed miss) | eco-5 sign-off |
-| Functional skew over core_clk registers | within 50 ps of the mean (specification, section 8.2) | after the ECO's clock step: 65.0 ps at SS (405 of 17,205 over) and 48.2 ps at FF (pass); eco-4: 55.4 and 39.1 ps; route-22 before the ECO: 125.2 and 99.1 ps by leaf means (listed miss) | eco-5 clock step (`scripts/clock_report.tcl` on its SPEF); eco-4 |
+| Functional skew over core_clk registers | within 50 ps of the mean (specification, section 8.2) | final database: 65.2 ps at SS (386 of 17,205 over) and 48.7 ps at FF (pass); after the ECO's clock step 65.0 and 48.2 ps; eco-4 after its clock step 55.4 and 39.1 ps (listed miss) | eco-5 (`make signoff-checks`, and `scripts/clock_report.tcl` after the clock step); eco-4 |
 | Placed standard cells | about 50,000 | 98,793 after the ECO (14,350.8 um², taps and macros apart; 10,446 of them hold buffers) | eco-5 (stage report) |
 | Utilization at the outline | 56% | 58.86% | eco-5 (`scripts/check_area.tcl`) |
 | Die area | at most 69,870 um² | 69,865 um² | eco-5 sign-off (goals) |
@@ -95,9 +95,9 @@ on the committed RTL; flow figures from the runs recorded in
 | Router violations and deck markers | 0 | 54 router violations and 6 deck markers, all but one in one 11 by 10 um window at the west edge (listed miss) | eco-5 sign-off |
 | Hold-buffer share | under 8% of cell area | 5.31% (10,446 buffers, 761.5 um²) | eco-5 (stage report) |
 | Static IR drop, both workloads | 2.4% | functional 1.94% VDD and 2.36% VSS at 124.4 mW; scan shift 0.44% VDD and 0.45% VSS at 43.9 mW | eco-5 sign-off |
-| Shift-edge offset between groups | 2.5 ns within 0.25 ns | after the ECO's clock step: 2,333 to 2,651 ps at SS and 2,367 to 2,625 ps at FF (pass) | eco-5 clock step (`scripts/clock_report.tcl`) |
+| Shift-edge offset between groups | 2.5 ns within 0.25 ns | 2,334 to 2,650 ps at SS and 2,362 to 2,626 ps at FF (pass) | eco-5 (`make signoff-checks`) |
 | Equivalence with the synthesized netlist | every register and output | pass | eco-5 sign-off |
-| Scan chains | 16, within 2% | 1,080 to 1,085 flops (0.46%); all 16 flush and capture without X on the final netlist | route-14 (`make signoff-checks`) |
+| Scan chains | 16, within 2% | 1,080 to 1,085 flops (0.46%); all 16 flush on the final netlist | eco-5 (`make signoff-checks`) |
 | SLVT share | at most 28% of cells | 4.18% (4,129 of 98,793 cells) | eco-5 (`scripts/check_area.tcl`) |
 
 After the ECO the design holds 98,793 cells (eco-5), 98% over the planned
