@@ -104,15 +104,21 @@ summary unfilled "[llength [$block getInsts]] instances without fill"
 # that add or remove buffers or clone gates build their trees from the
 # global routes, which the incremental router holds only as the old guides,
 # and they stopped with RSZ-0074 on grtonly.
-#
-# The margin covers the step from this session's estimates to the extracted
-# whole route that ends the step: on eco-5, repaired with no margin, setup
-# at SS read -0.2 ps here and +0.6 ps after hold repair, and -24.4 ps at
-# sign-off (157 endpoints, on paths without hold buffers).
-set setup_margin 25
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
+repair_timing -setup -setup_margin 0 -repair_tns 100 \
     -skip_buffering -skip_buffer_removal -skip_gate_cloning -verbose
 summary setup [slack_summary]
+
+# A second, bounded round gives the paths a margin for the step from this
+# session's estimates to the extracted whole route that ends the step: on
+# eco-5, repaired with no margin, setup at SS read -0.2 ps here and +0.6 ps
+# after hold repair, and -24.4 ps at sign-off (157 endpoints, on paths
+# without hold buffers). One round at a margin of 25 ps, on the same
+# database, found 1,270 endpoints, took 20 minutes for its first 660
+# iterations and then about a minute an iteration, and was stopped.
+set setup_margin 15
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 300 \
+    -skip_buffering -skip_buffer_removal -skip_gate_cloning -verbose
+summary margin [slack_summary]
 
 # ------------------------------------------------------------------------------
 # Hold at both corners

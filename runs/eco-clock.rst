@@ -260,3 +260,42 @@ sign-off after it, were running at landing, so no figure of them is
 recorded here. Since every route of the changed nets alone has stopped so,
 the repair step now routes the whole design again too, as the clock step
 does; that has not yet run in the repair step.
+
+eco-5's clock step against its plan
+-----------------------------------
+
+The step's plan for eco-5 (route-22) foresaw the registers within 59.8 ps
+of the mean at SS (108 over 50 ps) and 70.4 ps at FF (188 over); the own
+clock check on the step's extraction read 65.0 ps at SS (405 over) and
+48.2 ps at FF (pass). All 405 registers over the bound at SS are early, and
+every one hangs on a leaf that the step could lengthen (a BUFx12 driving
+registers only). To see why the plan missed, each leaf's mean late
+arrival at SS was read on route-22's extraction and on the step's (one
+OpenSTA session each, the functional constraints, SS alone), with the
+number of balance buffers ahead of it:
+
+- Less the planned step (25.2 ps a BUFx4 added or taken out), the leaves
+  moved by -9.3 ps on average (standard deviation 13.6 ps, from -97.7 to
+  +16.6 ps over 878 leaves). The 44 leaves that the step left alone moved by
+  -32.7 ps on average.
+- The error is shared by the leaves of one gated subtree: the 25 leaves
+  under u_transmit.g_port[0].u_queue.g_entry[1].g_write_side.entry_clock
+  moved by -52.6 ps on average, those under g_entry[2] of the same queue by
+  -36.1 ps, those under u_transmit.g_port[0].stage_clock by -19.2 ps;
+  most subtrees lie between -12 and -2 ps.
+- Part of it lies above the leaves: of 612 gate, mux and upper tree
+  buffer pins read, the first-level buffers under those two write-side gates
+  arrived 21.0 and 12.2 ps earlier after the step, whose buffers and
+  routes changed only below them.
+- clkbuf_leaf_3 under u_transmit.g_port[1].g_entry[0].entry_clock, 663.3 ps
+  before the step, got one buffer and arrived at 631.7 ps; clkbuf_leaf_19
+  under g_entry[2] of the first transmit queue's write side lost one and
+  went from 728.6 to 635.0 ps.
+
+So the leaves' arrivals move with the routes and loads of the nets above
+them, which the step changes (a BUFx4 input in place of a BUFx12 input on
+each changed parent, and every wire routed again) but does not time. What
+was not tried: a second pass of the step on its own extraction, which
+would measure and correct these errors (about 45 minutes more a run); and
+keeping the wires of the clock nets that the step does not change, so that
+the whole route moves fewer of them. Neither has run.
