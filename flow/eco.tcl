@@ -114,9 +114,10 @@ summary setup [slack_summary]
 # after hold repair, and -24.4 ps at sign-off (157 endpoints, on paths
 # without hold buffers). One round at a margin of 25 ps, on the same
 # database, found 1,270 endpoints, took 20 minutes for its first 660
-# iterations and then about a minute an iteration, and was stopped.
+# iterations and then about a minute an iteration, and was stopped; at a
+# margin of 15 ps it made about nine iterations a minute.
 set setup_margin 15
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 300 \
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 150 \
     -skip_buffering -skip_buffer_removal -skip_gate_cloning -verbose
 summary margin [slack_summary]
 
