@@ -299,3 +299,37 @@ was not tried: a second pass of the step on its own extraction, which
 would measure and correct these errors (about 45 minutes more a run); and
 keeping the wires of the clock nets that the step does not change, so that
 the whole route moves fewer of them. Neither has run.
+
+A second pass of the step (clock2)
+----------------------------------
+
+The step was run a second time on its own result (route-22 after eco-5's
+clock step, in the s8 build; ``flow/eco_clock.tcl`` unchanged, its source
+the first pass's extraction, 6 threads), then extracted by the ORFS finish
+step and read by ``scripts/clock_report.tcl`` at both corners and in both
+modes. It is a trial by hand, not a stage of the flow.
+
+- It measured the first pass's result as the own check had (SS mean
+  695.4 ps, up to 63.7 ps from it, 402 registers over 50 ps; FF up to
+  42.4 ps, none over), planned 612 buffers on 525 leaves and one taken out,
+  and foresaw 20.1 ps at SS and 20.8 ps at FF. It changed 1,115 nets,
+  routed the whole design again to 0 violations and took 57.1 minutes.
+- Read after extraction: registers up to 68.8 ps from the mean at SS (182
+  of 17,205 over 50 ps, FAIL; the first pass 65.0 ps and 405) and 31.8 ps
+  at FF (PASS; the first pass 48.2 ps); shift-edge offsets 2,312 to
+  2,662 ps at SS and 2,353 to 2,633 ps at FF (PASS).
+- Against its plan, the leaves moved by +0.9 ps on average (standard
+  deviation 6.3 ps, against 13.6 ps in the first pass), from -48.6 to
+  +15.1 ps. The latest misses are one subtree: the six leaves
+  clkbuf_leaf_14 to 19 under u_transmit.g_port[0].u_queue.g_entry[0].
+  g_write_side.entry_clock, left unchanged by both passes, came 41 to 49 ps
+  earlier (648.2 to 654.0 ps), while that gate and its first-level buffers
+  arrived 1.0 to 7.6 ps later than before. The drop lies in the nets
+  between the first-level buffers and those leaves, which the pass routed
+  again because other leaves on them gained a buffer.
+
+A second pass halves the error of the plan but does not bound it: a net of
+the tree that is routed again can move its leaves by tens of picoseconds,
+so the next attempt is to keep the routes of the tree's upper nets (route
+them first, with a rule that keeps them from detouring, and leave them in
+place when the design is routed again). That has not run.

@@ -211,3 +211,44 @@ What limits the next run, and what it should change:
   differ by 83 ps, which the repair left at RSZ-0064.
 - The functional skew at SS, which the clock step brings within reach but
   which each whole route moves again (55.4 ps in eco-4, 65.0 ps here).
+
+Changes to the repair step after eco-5
+--------------------------------------
+
+Three changes to ``flow/eco.tcl`` answer eco-5's misses in the repair step;
+each was tried on eco-5's databases in a session of its own (ORFS ``run``
+with the repair step's script cut short, in the s8 build) before rc-3 ran
+it:
+
+- Delay cells for hold. The flow's DONT_USE_CELLS bars every ``*xp*`` cell,
+  among them the kit's delay cells HB1xp67 to HB4xp67; the repair step now
+  frees them for its hold repair alone, and counts its buffer cap at the
+  size of HB4xp67 (7 sites, about 70 ps at SS, against 5 sites and about
+  25 ps for BUFx2). The receive inputs' 100 ps then take one or two cells
+  where they took about four.
+- Padding. The new hold cells are legalized with a free site on either
+  side, and the padding is taken off once they are placed.
+- The endpoints that repair_timing leaves short. Each endpoint still
+  failing hold after the repair gets a delay cell on its own pin
+  (``insert_buffer -load_pins``; HB1xp67 for up to 12 ps, HB4xp67 above),
+  one at a time, up to the 10 ps hold margin, while its setup slack stays
+  80 ps over the setup margin; at most 50 endpoints and 4 cells each. On
+  eco-5's final database with its SPEF (probe hold-fix, below), the 21
+  endpoints failing hold (-18.0 ps at FF on the scan input of
+  u_transmit.g_port[1].u_queue.g_select[8].g_copy.select_q[0], then 20
+  more scan inputs, data inputs of the control registers and of
+  u_receive.input_data_q) took 25 cells, after which none failed hold at
+  either corner in that session, which holds no extracted wire for the 25
+  new nets, and the legalization placed them with their padding.
+- A setup margin. A second round of setup sizing at a margin of 15 ps
+  follows the round at no margin, bounded at 150 iterations, and hold
+  buffers may not take setup below that margin. A round at 25 ps on eco-5's
+  clock-step database found 1,270 endpoints, made its first 660 iterations
+  in 20 minutes and then about one a minute, and was stopped; at 15 ps the
+  round found 438 endpoints and made about nine iterations a minute.
+
+A probe of ``repair_design -slew_margin 5 -cap_margin 5`` on eco-5's final
+database, for the five pins over the slew limit, ran with wire-load
+estimates (EST-0027: the session holds the SPEF, not estimated parasitics)
+at about 1,000 nets a minute, had repaired 3 nets after 28,000 and was
+stopped; it is not in the flow.

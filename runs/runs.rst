@@ -456,6 +456,46 @@ column gives the router's remaining violations and the deck's markers.
      - -101.7 SS, -91.2 FF (global route)
      - 0
      - not finished
+   * - hold-fix
+     - eco-5's final database (route-22 after its ECO stage)
+     - the repair step's new fix for endpoints short of hold, alone, in a session holding the database's SPEF; legalization; not routed
+     - 98,818 (25 delay cells added)
+     - not read
+     - -24.4 SS (the SPEF's, unchanged)
+     - -1,581
+     - -18.0 FF on 21 endpoints before; none failing after, in that session (no extracted wire on the 25 new nets)
+     - not run
+     - not run
+   * - setup-margin
+     - eco-5's clock-step database (route-22)
+     - the repair step's setup sizing: one round at a 25 ps margin; then the round at no margin and one at 15 ps
+     - not read
+     - not read
+     - 25 ps round: 1,270 endpoints, 660 iterations in 20 min, then about one a minute, stopped; no margin: -0.2 after 22 min; 15 ps round: 438 endpoints, about nine iterations a minute, stopped
+     - not read
+     - not run
+     - not run
+     - not run
+   * - clock2
+     - route-22 after eco-5's clock step
+     - the ECO's clock step run a second time on its own extraction (by hand, not a flow stage): 612 buffers added, 1 out, 57.1 min; own clock check after extraction: registers up to 68.8 ps from the mean at SS (182 over 50 ps) and 31.8 ps at FF (pass); shift-edge offsets pass
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0 router violations
+   * - rc-3
+     - clean build: rc-2's build folder (stages to detailed route from commit "Global-route hook comment: route-21's repair call was setup and hold together", whose inputs to those stages the later commits leave unchanged), continued by ``make signoff`` at commit "ECO setup margin round bounded at 150 iterations"
+     - detailed route 42 min 8 s, 0 violations; ECO clock step 50.3 min (as eco-5's: 1,918 buffers added, 14 out); repair step: setup -0.2 then +5.7 (15 ps round), 5,554 hold cells (4.00% of cell area), 4 endpoints given a delay cell each; RC3_ROUTE
+     - RC3_CELLS
+     - RC3_AREA
+     - RC3_WNS
+     - RC3_TNS
+     - RC3_HOLD
+     - 0 (detailed route of the flow)
+     - RC3_DRC
 
 2 Records
 =========
