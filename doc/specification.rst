@@ -696,9 +696,14 @@ over), with 1,896 buffers added (run eco-4). On route-22, the same tree routed
 before any hold repair, it left 65.0 ps at SS (405 over) and 48.2 ps at FF
 (eco-5).
 
-The repair then mends setup by sizing and hold by buffers at both corners
-with a 10 ps margin on the extracted parasitics, and the design is routed and
-extracted once more. Hold is left to this step because the leaves move here:
+The repair then mends setup by sizing, first to zero slack and then in a
+bounded round to a 15 ps margin, and hold at both corners with a 10 ps
+margin on the extracted parasitics, using the kit's delay cells (HB1xp67 to
+HB4xp67, barred elsewhere in the flow) and padding each new cell by a site
+on either side. Endpoints that the repair leaves short get a delay cell on
+their own pin. The design is then routed and extracted once more. On rc-3
+this took 5,554 hold cells (4.00% of the cell area, against 10,446 BUFx2
+and 5.31% in eco-5) and routed clean. Hold is left to this step because the leaves move here:
 on route-21 the hold repair after global route took about 2 hours, and the
 clock step then left 950 hold failures that the ECO's repair mended in 8.4
 minutes (eco-4).

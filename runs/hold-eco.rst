@@ -252,3 +252,91 @@ database, for the five pins over the slew limit, ran with wire-load
 estimates (EST-0027: the session holds the SPEF, not estimated parasitics)
 at about 1,000 nets a minute, had repaired 3 nets after 28,000 and was
 stopped; it is not in the flow.
+
+rc-3: the repair step with delay cells
+--------------------------------------
+
+rc-3 is the first clean build through the whole ECO stage and sign-off.
+Its stages up to detailed routing ran in rc-2's build folder from the
+commit "Global-route hook comment: route-21's repair call was setup and hold
+together" (the later commits change none of their inputs, which the
+content stamps confirm: ``make`` went on from detailed routing), and
+``make signoff`` went on at the commit "ECO setup margin round bounded at
+150 iterations". The flow is deterministic at pinned threads: the clock
+step read and changed exactly what eco-5's did (1,918 buffers added, 14
+taken out, 878 leaves), and its repair step loaded the same 543 setup and
+3,606 hold failures. Lines of the repair step::
+
+    eco: setup       22.9 min  worst/total ps: slow setup -0.2/-0, ...
+    eco: margin      39.6 min  worst/total ps: slow setup 5.7/0, ...
+    eco: repaired    62.7 min  worst/total ps: slow setup 8.6/0, slow hold -30.1/-71, fast setup 133.1/0, fast hold -18.3/-41
+    eco: holdfix     62.8 min  4 endpoints short of hold, 4 delay cells on their pins; 0 still failing
+    eco: hold        62.8 min  5554 hold buffers, 4.00% of cell area; ...
+    eco: routed     111.0 min  0 routing violations, 0 antenna nets, 0 retries
+
+The round at a 15 ps margin ran 16.7 minutes; its iteration count passed
+150 (the ``-max_iterations`` bound did not stop it), and it ended on its
+own. The hold repair again stalled on one scan input (RSZ-0064, -30.1 ps
+at u_transmit.g_port[1].entry_beat[1006]), which the new fix mended with
+one delay cell, as it did three more endpoints. The whole route took 8
+passes (40,582, 6,519, 4,917, 166, 3, 2, 2 and 0 violations) in 47.9
+minutes; the step took 1 h 51 min with a peak of 26.5 GB.
+
+.. list-table:: eco-5 and rc-3 after the ECO stage (sign-off figures)
+   :header-rows: 1
+
+   * - Item
+     - eco-5
+     - rc-3
+   * - hold cells, share of cell area
+     - 10,446 BUFx2, 5.31%
+     - 5,554 delay cells and buffers, 4.00%
+   * - placed cells, cell area (um²)
+     - 98,793, 14,351
+     - 93,901, 14,158
+   * - router violations, judged deck markers, LVS
+     - 54, 6, 6 shorts
+     - 0, 0, clean
+   * - setup at SS
+     - -24.4 ps (157 endpoints), outputs -8.8 ps (27)
+     - registers pass; outputs -21.7 ps (30)
+   * - hold
+     - -8.5 ps TT, -18.0 ps FF
+     - pass at TT; -4.4 ps FF (1 endpoint)
+   * - pins over the 320 ps slew limit at SS
+     - 5, worst 327.6 ps
+     - 8, worst 348.5 ps (hold22823/Y, a delay cell)
+   * - port skew at SS and TT; clock pin slew at TT
+     - 61.6 and 52.1 ps; 114.7 ps
+     - 60.2 and 50.9 ps; 115.1 ps
+   * - power; IR drop VDD and VSS
+     - 124.4 mW; 1.94% and 2.36%
+     - 122.5 mW; 1.84% and 2.34%
+
+The sign-off run of ``make signoff`` ended SIGNOFF FAIL: 22 checks passed,
+slack, clocks, electrical and record stayed open, and routing, drc and lvs
+failed only on their pending rows, which the run had read at its start
+before they were removed (``nothing fails under the pending row ...:
+remove the row``); each of the three checks' own items passed.
+
+The scan-shift variant drew 43.7 mW and dropped 0.44% on each rail (PARTIAL,
+power and IR passing). The project's own checks (``make signoff-checks``) on
+the final database: registers up to 63.8 ps from the mean clock arrival at
+SS (439 of 17,205 over 50 ps, FAIL) and 47.7 ps at FF (pass); shift-edge
+offsets 2,334 to 2,650 ps at SS and 2,367 to 2,625 ps at FF (pass);
+utilization 58.58%, SLVT 4.96% of cells and hold cells 4.00% of cell area
+(pass); 16 chains of 1,080 to 1,085 flops, each flushing on the final
+netlist, and the four-state run (pass). The worst path of each mode and
+corner is in ``runs/rc-3-paths.txt``.
+
+What is left, and what limits it:
+
+- Hold at FF on one scan input (-4.4 ps) and output setup on 30 transmit
+  outputs (-21.7 ps): both were inside the step's margins on its estimates
+  and moved with the whole route. A second round of the repair step on
+  this routed database, with the sign-off's parasitics, is the next trial.
+- Slew: the delay cells drive weakly (an xp67 output), and the padding
+  spreads them, so a few of their output nets are long; hold22823/Y reads
+  348.5 ps. Sizing such a cell up, or a BUFx2 where the net is long, is
+  the next trial.
+- The clock targets, whose causes lie in the clock step (runs/eco-clock.rst).

@@ -488,14 +488,14 @@ column gives the router's remaining violations and the deck's markers.
      - 0 router violations
    * - rc-3
      - clean build: rc-2's build folder (stages to detailed route from commit "Global-route hook comment: route-21's repair call was setup and hold together", whose inputs to those stages the later commits leave unchanged), continued by ``make signoff`` at commit "ECO setup margin round bounded at 150 iterations"
-     - detailed route 42 min 8 s, 0 violations; ECO clock step 50.3 min (as eco-5's: 1,918 buffers added, 14 out); repair step: setup -0.2 then +5.7 (15 ps round), 5,554 hold cells (4.00% of cell area), 4 endpoints given a delay cell each; RC3_ROUTE
-     - RC3_CELLS
-     - RC3_AREA
-     - RC3_WNS
-     - RC3_TNS
-     - RC3_HOLD
+     - detailed route 42 min 8 s, 0 violations; ECO clock step 50.3 min (as eco-5's: 1,918 buffers added, 14 out); repair step: setup -0.2 then +5.7 (15 ps round), 5,554 hold cells (4.00% of cell area), 4 endpoints given a delay cell each; whole route 0 violations after 8 passes (47.9 min); step 1 h 51 min, peak 26.5 GB; sign-off SIGNOFF FAIL (22 passed; routing, drc and lvs failed only on stale pending rows; slack, clocks, electrical, record open); own checks: functional skew 63.8 ps at SS (FAIL) and 47.7 ps at FF, shift-edge offsets, chains, scan flush, four-state, utilization, SLVT and hold share pass
+     - 93,901
+     - 14,158.4, 566.5 in hold cells (4.00%)
+     - output setup -21.7 SS on 30 outputs; register setup passes (sign-off)
+     - -277.4 (stage report, SS)
+     - -4.4 FF, 1 endpoint in each mode (sign-off)
      - 0 (detailed route of the flow)
-     - RC3_DRC
+     - 0 router, 0 judged deck markers (sign-off)
 
 2 Records
 =========

@@ -9,9 +9,9 @@ from the receive port to the transmit ports. Software sets up the trees and
 reads counters over AHB-Lite on its own clock. The block is one flat level,
 `wetherby`, in ASAP7 at 1.0 GHz, with `SLOTS` = 32 slots of 2 KB.
 
-![Layout of wetherby at run eco-5, registers coloured by unit](runs/eco-5.png)
+![Layout of wetherby at run rc-3, registers coloured by unit](runs/rc-3.png)
 
-Layout at run eco-5 (route-22 after the ECO stage): the four macro columns
+Layout at run rc-3 (clean build, `make signoff`): the four macro columns
 stand on the south edge, each column's macros two rows apart, with the
 receive unit (blue) and channel L's write path (purple) on the west, the
 slot table (red) across the north of the middle, the control registers
@@ -20,33 +20,33 @@ into the middle. Grey cells are logic that synthesis no longer names by
 unit, and fill.
 
 **Status: not signed off, and release 1.0 is not made.** The last whole
-sign-off ran on eco-5: `make signoff` of the commit "Hold repair moves from
-the repair after global route to the ECO stage", in a checkout whose stages
-up to the clock tree were route-21's (the same tree as a clean build gives;
-runs/hold-eco.rst), so it is not a clean build. Its verdict is SIGNOFF FAIL: 20
-checks passed, among them bench, coverage, mutants, gatesim, equiv, crossings,
-ir, power and the goals; routing, drc and lvs failed on one crowded window
-(54 router violations, 6 deck markers, 6 shorts), record failed because
-`runs/signoff.csv` still holds route-14's figures, equiv failed only on its
-stale pending row (now removed), and slack, clocks and electrical stayed
-open with the figures below.
+sign-off ran on rc-3, a clean build by `make signoff` (stages up to detailed
+routing built in rc-2's build folder from the commit "Global-route hook
+comment: route-21's repair call was setup and hold together", whose inputs
+to those stages no later commit changes; the ECO stage, sign-off and own
+checks at the commit "ECO setup margin round bounded at 150 iterations";
+runs/hold-eco.rst). Its sign-off ended SIGNOFF FAIL with 22 checks passed,
+among them bench, coverage, mutants, gatesim, equiv, rtl, crossings, power,
+ir and the goals. Routing, drc and lvs failed only on their pending rows,
+which that run read before they were removed (each check's own items
+passed: no router violation, no judged deck marker, LVS clean). Slack,
+clocks, electrical and record stayed open with the figures below. A second
+whole run of the command on the same database, with `--record`, renews
+`runs/signoff.csv` (see Exit criteria).
 
-A whole `make signoff` now takes about six and a half hours on 8 threads
-(synthesis to global route 73 minutes in rc-2, detailed route 39, the ECO
-stage about 3 hours, the sign-off about 50 minutes): the repair after global
-route mends slew, capacitance and setup only (28 minutes, against 2 h 29 min
-with hold),
-and the ECO stage tunes the clock leaves on the routed SPEF, repairs hold
-once at both corners on extracted parasitics, and routes the whole design
-again each time. The remaining misses come from two causes, both recorded
-in runs/hold-eco.rst: the detailed route varies the leaves' arrivals by tens
-of picoseconds from run to run (registers up to 65.0 ps from the mean at SS
-after the clock step of eco-5, 55.4 ps in eco-4, against the 50 ps of the
-specification), and the receive inputs need about 100 ps of hold delay each
-at SS, whose buffer chains crowd the west edge until the ECO's route leaves
-54 violations there. A clean release candidate (rc-2) of the commit
-"Global-route hook comment: route-21's repair call was setup and hold
-together" was past its global route at landing and had not finished.
+A whole `make signoff` takes about seven hours on 8 threads (rc-2 and
+rc-3: synthesis to global route about 73 minutes, detailed routing 42, the
+ECO stage about 3 hours with its extractions, the sign-off 44 minutes, then
+the scan-shift variant, the own checks and the hand-off views). The ECO stage tunes the
+clock leaves on the routed SPEF, then repairs setup by sizing and hold once
+at both corners on extracted parasitics, with the kit's delay cells freed
+for that repair, and routes the whole design again each time. The remaining
+misses are small and recorded in runs/hold-eco.rst and runs/eco-clock.rst:
+one hold endpoint at FF and 30 transmit outputs at SS that the final whole
+route moved past the repair's margins, eight pins over the slew limit
+(the worst on a delay cell's output), and the clock targets, which the clock
+step misses because each whole route moves the leaves of some gated
+subtrees by tens of picoseconds.
 
 The frozen RTL measures 11,481 um² of standard cells after synthesis at
 freeze (12,737 um² once every flip-flop is a scan flop) and 25,153 um² of
@@ -60,15 +60,20 @@ with taps and macros (route-14).
 ## Exit criteria
 
 The five exit criteria of the requirements, against the last whole sign-off
-(eco-5, not a clean build):
+(rc-3, clean build):
 
 | Criterion | Met | Figure | Run |
 |---|---|---|---|
-| Setup and hold in all three modes at both corners | no | setup -24.4 ps at SS (157 endpoints) and -8.8 ps on 27 outputs; hold -8.5 ps at TT and -18.0 ps at FF on one scan input | eco-5 sign-off |
-| IR drop on both workloads | yes | functional 1.94% on VDD and 2.36% on VSS at 124.4 mW; scan shift 0.44% and 0.45% at 43.9 mW | eco-5 sign-off |
-| Shift-edge offset, 2.5 ns within 0.25 ns | yes | 2,334 to 2,650 ps at SS, 2,362 to 2,626 ps at FF, at the flops of the final database | eco-5 (`make signoff-checks`) |
-| Final-netlist latency and throughput | yes | first beat after 10 cycles (at most 12); 1000, 667 and 500 beats per 1,000 cycles at fanouts two, three and four | eco-5 gatesim |
-| Vt mix and hold-buffer share | yes | SLVT 4.18% of cells (at most 28%); hold buffers 5.31% of cell area (under 8%) | eco-5 (`scripts/check_area.tcl`) |
+| Setup and hold in all three modes at both corners | no | register setup passes at every corner; output setup -21.7 ps at SS on 30 transmit outputs; hold -4.4 ps at FF on one scan input in each mode, passing at SS and TT | rc-3 sign-off |
+| IR drop on both workloads | yes | functional 1.84% on VDD and 2.34% on VSS at 122.5 mW; scan shift 0.44% VDD and 0.44% VSS at 43.7 mW | rc-3 sign-off |
+| Shift-edge offset, 2.5 ns within 0.25 ns | yes | 2,334 to 2,650 ps at SS and 2,367 to 2,625 ps at FF, at the flops of the final database | rc-3 (`make signoff-checks`) |
+| Final-netlist latency and throughput | yes | first beat after 10 cycles (at most 12); 1000, 667 and 500 beats per 1,000 cycles at fanouts two, three and four | rc-3 gatesim |
+| Vt mix and hold-buffer share | yes | SLVT 4.96% of cells (at most 28%); hold cells 4.00% of cell area (under 8%) | rc-3 (`scripts/check_area.tcl`) |
+
+A second whole run of the command on rc-3's database, with `--record` and the
+pending list without the routing, drc, lvs and record rows, had passed
+routing, drc, lvs, gatesim and mutants and was still in its timing checks at
+landing; `runs/signoff.csv` is renewed only when it ends.
 
 ## Targets and results
 
@@ -78,30 +83,30 @@ on the committed RTL; flow figures from the runs recorded in
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Receive beats per 1,000 cycles, fanout 2 | 1000 | 1000 at RTL and on the final netlist | bench `test=workload`; eco-5 gatesim |
-| First receive beat to first transmit beat | at most 12 cycles | 10 at RTL and on the final netlist | bench; eco-5 gatesim |
-| Receive beats per 1,000 cycles, fanout 3, random lengths | at least 666 | 667 at RTL and on the final netlist | bench `test=odd_fanout`; eco-5 gatesim |
-| Receive beats per 1,000 cycles, fanout 4, random lengths | at least 500 | 500 at RTL and on the final netlist | bench `test=fanouts`; eco-5 gatesim |
-| Coverage of lines and branches | 90% | pass (100% and 100% at route-14) | eco-5 sign-off; route-14 |
-| Mutants caught | 85% and 70% | pass (29 of 30 and 20 of 20 at route-14) | eco-5 sign-off; route-14 |
-| Setup and hold, all modes and corners, routed | 0 | setup -24.4 ps at SS (157 endpoints), output setup -8.8 ps (27 outputs), hold -8.5 ps at TT (1) and -18.0 ps at FF (14 to 16, one scan input); shift and capture setup pass (listed miss) | eco-5 sign-off |
-| Slew, capacitance and fanout | Liberty and SDC limits | 5 pins over 320 ps at SS, worst 327.6 ps; capacitance passes (listed miss) | eco-5 sign-off |
-| Port skew at port registers and clock pin slew | 50 ps and 60 ps | port registers up to 61.6 ps from the mean clock arrival at SS (64 of 3,187 over 50 ps) and 52.1 ps at TT (23 over), pass at FF; clock pins up to 114.7 ps of slew at TT (11 of 17,313 over 60 ps), worst at u_transmit.g_port[0].error_slot_q[0] (listed miss) | eco-5 sign-off |
-| Functional skew over core_clk registers | within 50 ps of the mean (specification, section 8.2) | final database: 65.2 ps at SS (386 of 17,205 over) and 48.7 ps at FF (pass); after the ECO's clock step 65.0 and 48.2 ps; eco-4 after its clock step 55.4 and 39.1 ps (listed miss) | eco-5 (`make signoff-checks`, and `scripts/clock_report.tcl` after the clock step); eco-4 |
-| Placed standard cells | about 50,000 | 98,793 after the ECO (14,350.8 um², taps and macros apart; 10,446 of them hold buffers) | eco-5 (stage report) |
-| Utilization at the outline | 56% | 58.86% | eco-5 (`scripts/check_area.tcl`) |
-| Die area | at most 69,870 um² | 69,865 um² | eco-5 sign-off (goals) |
-| Global-route overflow | 0 | 0 | route-22 |
-| Router violations and deck markers | 0 | 54 router violations and 6 deck markers, all but one in one 11 by 10 um window at the west edge (listed miss) | eco-5 sign-off |
-| Hold-buffer share | under 8% of cell area | 5.31% (10,446 buffers, 761.5 um²) | eco-5 (stage report) |
-| Static IR drop, both workloads | 2.4% | functional 1.94% VDD and 2.36% VSS at 124.4 mW; scan shift 0.44% VDD and 0.45% VSS at 43.9 mW | eco-5 sign-off |
-| Shift-edge offset between groups | 2.5 ns within 0.25 ns | 2,334 to 2,650 ps at SS and 2,362 to 2,626 ps at FF (pass) | eco-5 (`make signoff-checks`) |
-| Equivalence with the synthesized netlist | every register and output | pass | eco-5 sign-off |
-| Scan chains | 16, within 2% | 1,080 to 1,085 flops (0.46%); all 16 flush on the final netlist | eco-5 (`make signoff-checks`) |
-| SLVT share | at most 28% of cells | 4.18% (4,129 of 98,793 cells) | eco-5 (`scripts/check_area.tcl`) |
+| Receive beats per 1,000 cycles, fanout 2 | 1000 | 1000 at RTL and on the final netlist | bench `test=workload`; rc-3 gatesim |
+| First receive beat to first transmit beat | at most 12 cycles | 10 at RTL and on the final netlist | bench; rc-3 gatesim |
+| Receive beats per 1,000 cycles, fanout 3, random lengths | at least 666 | 667 at RTL and on the final netlist | bench `test=odd_fanout`; rc-3 gatesim |
+| Receive beats per 1,000 cycles, fanout 4, random lengths | at least 500 | 500 at RTL and on the final netlist | bench `test=fanouts`; rc-3 gatesim |
+| Coverage of lines and branches | 90% | 100% and 100% | rc-3 sign-off |
+| Mutants caught | 85% and 70% | 96.7% and 100% | rc-3 sign-off |
+| Setup and hold, all modes and corners, routed | 0 | output setup -21.7 ps at SS (30 outputs); hold -4.4 ps at FF (1 endpoint in each mode); register setup and hold at SS and TT pass (listed miss) | rc-3 sign-off |
+| Slew, capacitance and fanout | Liberty and SDC limits | 8 pins over 320 ps at SS, worst 348.5 ps at a delay cell's output; capacitance passes (listed miss) | rc-3 sign-off |
+| Port skew at port registers and clock pin slew | 50 ps and 60 ps | port registers up to 60.2 ps from the mean clock arrival at SS (64 of 3,187 over 50 ps) and 50.9 ps at TT (6 over), pass at FF; clock pins up to 115.1 ps of slew at TT (11 of 17,313 over 60 ps), worst at u_transmit.g_port[0].error_slot_q[0] (listed miss) | rc-3 sign-off |
+| Functional skew over core_clk registers | within 50 ps of the mean (specification, section 8.2) | final database: 63.8 ps at SS (439 of 17,205 over) and 47.7 ps at FF (pass); a second pass of the clock step on eco-5's result read 68.8 ps at SS and 31.8 ps at FF (listed miss) | rc-3 (`make signoff-checks`); clock2 |
+| Placed standard cells | about 50,000 | 93,901 after the ECO (14,158 um², taps and macros apart; 5,554 of them hold cells) | rc-3 sign-off |
+| Utilization at the outline | 56% | 58.58% | rc-3 (`scripts/check_area.tcl`) |
+| Die area | at most 69,870 um² | 69,865 um² | rc-3 sign-off (goals) |
+| Global-route overflow | 0 | 0 | rc-2 global route (rc-3's stages up to detailed routing) |
+| Router violations and deck markers | 0 | 0 router violations, 0 judged deck markers, LVS clean | rc-3 sign-off |
+| Hold-buffer share | under 8% of cell area | 4.00% (5,554 cells, 566.5 um²) | rc-3 (`scripts/check_area.tcl`) |
+| Static IR drop, both workloads | 2.4% | functional 1.84% VDD and 2.34% VSS at 122.5 mW; scan shift 0.44% VDD and 0.44% VSS at 43.7 mW | rc-3 sign-off |
+| Shift-edge offset between groups | 2.5 ns within 0.25 ns | 2,334 to 2,650 ps at SS and 2,367 to 2,625 ps at FF, at the flops of the final database | rc-3 (`make signoff-checks`) |
+| Equivalence with the synthesized netlist | every register and output | pass | rc-3 sign-off |
+| Scan chains | 16, within 2% | 1,080 to 1,085 flops (0.46%); all 16 flush on the final netlist | rc-3 (`make signoff-checks`) |
+| SLVT share | at most 28% of cells | 4.96% (4,661 of 93,901 cells) | rc-3 (`scripts/check_area.tcl`) |
 
-After the ECO the design holds 98,793 cells (eco-5), 98% over the planned
-50,000, of which 10,446 are hold buffers. `SLOTS` was set to 32,
+After the ECO the design holds 93,901 cells (rc-3), 88% over the planned
+50,000, of which 5,554 are hold cells. `SLOTS` was set to 32,
 the value nearest the plan, after synthesis at 64 slots gave 109,268 cells
 (run place-1). The transmit ports' 576-bit queues and output registers and
 the slot table make up most of the difference.
@@ -150,6 +155,14 @@ no check fails on yet:
   8,000 cycles reads 499.
 - The comment on PORT_CREDITS in `rtl/wetherby_pkg.sv` still names a skid
   register, which the two output registers replaced.
+- The ECO's second setup round is meant to stop after 150 iterations, but in
+  rc-3 its iteration count passed 150 and the round ended on its own after
+  16.7 minutes; `-max_iterations` does not bound it as written.
+- The ECO's hold repair stalls on a few scan inputs (RSZ-0064) and spends
+  buffers elsewhere meanwhile; the endpoint fix after it mends the
+  endpoints, but the stall's cause has not been found.
+- The `signoff` command reads `signoff/pending` when a run starts, so a row
+  removed during a run still counts in that run (rc-3's first sign-off).
 
 ## Use
 
