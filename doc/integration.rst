@@ -478,8 +478,6 @@ Slew                             rc-3: 8 pins over the 320 ps limit at SS, worst
 Clock port skew and slew         rc-3: port registers up to 60.2 ps from the mean clock
                                  arrival at SS (64 of 3,187 over 50 ps) and 50.9 ps at TT (6);
                                  clock pins up to 115.1 ps of slew at TT (11 over 60 ps).
-Record                           runs/signoff.csv holds route-14's figures; rc-3's setup
-                                 slack, hold slack and wire length differ from them.
 Functional skew                  Every core_clk register within 50 ps of the mean
                                  (specification, section 8.2). rc-3's own check: 63.8 ps at
                                  SS (439 of 17,205 over) and 47.7 ps at FF (pass).

@@ -317,7 +317,13 @@ The sign-off run of ``make signoff`` ended SIGNOFF FAIL: 22 checks passed,
 slack, clocks, electrical and record stayed open, and routing, drc and lvs
 failed only on their pending rows, which the run had read at its start
 before they were removed (``nothing fails under the pending row ...:
-remove the row``); each of the three checks' own items passed.
+remove the row``); each of the three checks' own items passed. A second whole run of the
+command on the same database (``signoff run signoff/wetherby.toml -D
+flow_variant=base-eco --record -j 4``, its own output folder), with those
+rows and the record row taken out of the pending list, ended SIGNOFF OPEN:
+25 checks passed, routing, drc and lvs among them, slack, clocks and
+electrical stayed open on their rows, and record was not applicable; it
+renewed ``runs/signoff.csv``.
 
 The scan-shift variant drew 43.7 mW and dropped 0.44% on each rail (PARTIAL,
 power and IR passing). The project's own checks (``make signoff-checks``) on

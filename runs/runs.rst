@@ -496,6 +496,16 @@ column gives the router's remaining violations and the deck's markers.
      - -4.4 FF, 1 endpoint in each mode (sign-off)
      - 0 (detailed route of the flow)
      - 0 router, 0 judged deck markers (sign-off)
+   * - rc-3 record
+     - rc-3's final database
+     - a second whole run of the command (``--record -j 4``) with the pending list without the routing, drc, lvs and record rows: SIGNOFF OPEN, 25 passed, slack, clocks and electrical open; renewed ``runs/signoff.csv``
+     - 93,901
+     - 14,158
+     - output setup -21.7 SS (30 outputs)
+     - not read
+     - -4.4 FF (1 endpoint)
+     - not run
+     - 0 router, 0 judged deck markers
 
 2 Records
 =========

@@ -31,8 +31,9 @@ ir and the goals. Routing, drc and lvs failed only on their pending rows,
 which that run read before they were removed (each check's own items
 passed: no router violation, no judged deck marker, LVS clean). Slack,
 clocks, electrical and record stayed open with the figures below. A second
-whole run of the command on the same database, with `--record`, renews
-`runs/signoff.csv` (see Exit criteria).
+whole run of the command on the same database, with `--record`, ended
+SIGNOFF OPEN with only slack, clocks and electrical open (see Exit
+criteria).
 
 A whole `make signoff` takes about seven hours on 8 threads (rc-2 and
 rc-3: synthesis to global route about 73 minutes, detailed routing 42, the
@@ -70,10 +71,12 @@ The five exit criteria of the requirements, against the last whole sign-off
 | Final-netlist latency and throughput | yes | first beat after 10 cycles (at most 12); 1000, 667 and 500 beats per 1,000 cycles at fanouts two, three and four | rc-3 gatesim |
 | Vt mix and hold-buffer share | yes | SLVT 4.96% of cells (at most 28%); hold cells 4.00% of cell area (under 8%) | rc-3 (`scripts/check_area.tcl`) |
 
-A second whole run of the command on rc-3's database, with `--record` and the
-pending list without the routing, drc, lvs and record rows, had passed
-routing, drc, lvs, gatesim and mutants and was still in its timing checks at
-landing; `runs/signoff.csv` is renewed only when it ends.
+A second whole run of the command on rc-3's database, with `--record` and
+the pending list without the routing, drc, lvs and record rows, ended
+**SIGNOFF OPEN**: 25 checks passed, routing, drc and lvs among them, and only
+slack, clocks and electrical stayed open, each on its pending row (record is
+not applicable in a `--record` run, which renewed `runs/signoff.csv`). Only
+SIGNOFF PASS is signed off.
 
 ## Targets and results
 
