@@ -24,6 +24,15 @@ ECO_CLOCK_REPORTS = $(FLOW_WORK)/reports/asap7/wetherby/$(ECO_CLOCK_VARIANT)
 ECO_CLOCK_LOGS    = $(FLOW_WORK)/logs/asap7/wetherby/$(ECO_CLOCK_VARIANT)
 ECO_CLOCK_ORFS    = $(ORFS) FLOW_VARIANT=$(ECO_CLOCK_VARIANT)
 
+# The last step, flow/eco_trim.tcl, fixes what the repair step's whole route
+# left on that route's extraction, routing only the nets that it changes.
+# Sign-off reads its variant.
+TRIM_VARIANT = $(FLOW_VARIANT)-trim
+TRIM_RESULTS = $(FLOW_WORK)/results/asap7/wetherby/$(TRIM_VARIANT)
+TRIM_REPORTS = $(FLOW_WORK)/reports/asap7/wetherby/$(TRIM_VARIANT)
+TRIM_LOGS    = $(FLOW_WORK)/logs/asap7/wetherby/$(TRIM_VARIANT)
+TRIM_ORFS    = $(ORFS) FLOW_VARIANT=$(TRIM_VARIANT)
+
 # Results of the source variant that the ECO reads, and those that ORFS and
 # sign-off read from the -eco variant unchanged
 ECO_SOURCE_FILES = 6_final.odb 6_final.spef 6_1_fill.sdc
@@ -36,6 +45,9 @@ ECO_CLOCK_INPUTS  = flow/eco_clock.tcl flow/eco_procs.tcl flow/clock_leaf_procs.
 # stamped as done, whenever that step's inputs change.
 ECO_INPUTS        = flow/eco.tcl flow/eco_procs.tcl flow/route_layers.tcl constraints/wetherby_flow.sdc \
                     constraints/wetherby_capture.sdc
+TRIM_INPUTS       = flow/eco_trim.tcl flow/eco_procs.tcl flow/eco_hold_procs.tcl \
+                    flow/clock_leaf_procs.tcl scripts/clock_trees.tcl flow/route_layers.tcl \
+                    constraints/wetherby_flow.sdc constraints/wetherby_capture.sdc
 ECO_REPORT_INPUTS = flow/report_stage.tcl constraints/wetherby_func.sdc \
                     constraints/wetherby_shift.sdc constraints/wetherby_capture.sdc
 
@@ -53,6 +65,7 @@ endef
 
 $(eval $(call eco_stamp,eco-clock,$(ECO_CLOCK_INPUTS),))
 $(eval $(call eco_stamp,eco,$(ECO_INPUTS),$$(FLOW_DONT_USE)))
+$(eval $(call eco_stamp,eco-trim,$(TRIM_INPUTS),$$(FLOW_DONT_USE)))
 $(eval $(call eco_stamp,eco-before,$(ECO_REPORT_INPUTS) $(ECO_SOURCE)/6_final.odb,))
 $(eval $(call eco_stamp,eco-report,$(ECO_REPORT_INPUTS),))
 
@@ -114,9 +127,21 @@ $(ECO_STAMPS)/eco.done: $(ECO_STAMPS)/eco-clock.done $(ECO_STAMPS)/eco.sha
 	$(ECO_ORFS) do-6_final.sdc do-6_report do-gds
 	touch $@
 
-$(ECO_STAMPS)/eco-report.done: $(ECO_STAMPS)/eco.done $(ECO_STAMPS)/eco-before.done $(ECO_STAMPS)/eco-report.sha
-	$(call eco_stage_reports,$(ECO_RESULTS)/6_final.odb,$(ECO_REPORTS)/after)
-	set -o pipefail; WETHERBY_ODB=$(abspath $(ECO_RESULTS)/6_final.odb) openroad -exit -no_init -no_splash \
+$(ECO_STAMPS)/eco-trim.done: $(ECO_STAMPS)/eco.done $(ECO_STAMPS)/eco-trim.sha
+	@$(eco_source_check)
+	rm -rf $(TRIM_RESULTS) $(TRIM_LOGS) $(TRIM_REPORTS)
+	mkdir -p $(TRIM_RESULTS) $(TRIM_LOGS)
+	cp $(addprefix $(ECO_RESULTS)/,$(ECO_COPIED_FILES)) $(TRIM_RESULTS)/
+	/usr/bin/time -f 'Elapsed time: %E. Peak memory: %MKB.' \
+	  $(TRIM_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_trim.tcl RUN_LOG_NAME_STEM=6_0_trim \
+	  WETHERBY_ECO_SOURCE=$(abspath $(ECO_RESULTS))
+	grep -h '^trim:' $(TRIM_LOGS)/6_0_trim.log
+	$(TRIM_ORFS) do-6_final.sdc do-6_report do-gds
+	touch $@
+
+$(ECO_STAMPS)/eco-report.done: $(ECO_STAMPS)/eco-trim.done $(ECO_STAMPS)/eco-before.done $(ECO_STAMPS)/eco-report.sha
+	$(call eco_stage_reports,$(TRIM_RESULTS)/6_final.odb,$(ECO_REPORTS)/after)
+	set -o pipefail; WETHERBY_ODB=$(abspath $(TRIM_RESULTS)/6_final.odb) openroad -exit -no_init -no_splash \
 	  -threads 1 scripts/check_area.tcl | tee $(ECO_REPORTS)/after/6_9_check_area.log
 	touch $@
 

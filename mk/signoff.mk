@@ -4,7 +4,7 @@
 
 SIGNOFF_OUT     := $(BUILD)/signoff/wetherby
 # The design signed off is the routed design after its ECO stage
-SIGNED_VARIANT  := $(FLOW_VARIANT)-eco
+SIGNED_VARIANT  := $(FLOW_VARIANT)-trim
 SIGNED_RESULTS  := $(FLOW_WORK)/results/asap7/wetherby/$(SIGNED_VARIANT)
 SIGNOFF_VARS    := -D flow_variant=$(SIGNED_VARIANT)
 # --record renews runs/signoff.csv after a change that moves the figures
