@@ -515,25 +515,12 @@ set destroyed [destroy_wires $block $changed]
 summary unwired "[llength $changed] nets changed, $destroyed wires destroyed"
 
 # Routing only the changed nets stopped at 339 violations in a first run of
-# this step, from its 3rd pass to its 20th, mostly shorts of untouched wires
-# with the pins and wires of the new cells. Routing again every net named in
-# the violations, with their wires destroyed, ended at 0 in four passes.
+# this step (trim-1), from its 3rd pass to its 20th, mostly shorts of
+# untouched wires with the pins and wires of the new cells, and routing the
+# nets named in them again in the same session ended at the same violations
+# (trim-2). In a session of its own, which builds the router's pin access
+# afresh, the same reroute ended at 0 in four passes. So the design is
+# written as routed, violations and all, and flow/eco_trim_route.tcl routes
+# those nets again.
 eco_route $block $reports 6_0_trim 0
-set stem 6_0_trim
-for {set round 1} {$round <= 2 && [drt::detailed_route_num_drvs] > 0} {incr round} {
-    set nets [dict create]
-    foreach {match name} [regexp -all -inline {net:(\S+)} [exec cat $reports/${stem}_drc.rpt]] {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set nets [$net getName] 1
-        }
-    }
-    global_route -start_incremental
-    summary reroute "round $round: [destroy_wires $block [dict keys $nets]] wires in violations destroyed"
-    set stem 6_0_trim_$round
-    eco_route $block $reports $stem 0
-}
-if {[drt::detailed_route_num_drvs] > 0} {
-    utl::error FLW 922 "eco_trim: [drt::detailed_route_num_drvs] routing violations are left"
-}
 eco_write $results $source

@@ -45,7 +45,7 @@ ECO_CLOCK_INPUTS  = flow/eco_clock.tcl flow/eco_procs.tcl flow/clock_leaf_procs.
 # stamped as done, whenever that step's inputs change.
 ECO_INPUTS        = flow/eco.tcl flow/eco_procs.tcl flow/route_layers.tcl constraints/wetherby_flow.sdc \
                     constraints/wetherby_capture.sdc
-TRIM_INPUTS       = flow/eco_trim.tcl flow/eco_procs.tcl flow/eco_hold_procs.tcl \
+TRIM_INPUTS       = flow/eco_trim.tcl flow/eco_trim_route.tcl flow/eco_procs.tcl flow/eco_hold_procs.tcl \
                     flow/clock_leaf_procs.tcl scripts/clock_trees.tcl flow/route_layers.tcl \
                     constraints/wetherby_flow.sdc constraints/wetherby_capture.sdc
 ECO_REPORT_INPUTS = flow/report_stage.tcl constraints/wetherby_func.sdc \
@@ -136,6 +136,9 @@ $(ECO_STAMPS)/eco-trim.done: $(ECO_STAMPS)/eco.done $(ECO_STAMPS)/eco-trim.sha
 	  $(TRIM_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_trim.tcl RUN_LOG_NAME_STEM=6_0_trim \
 	  WETHERBY_ECO_SOURCE=$(abspath $(ECO_RESULTS))
 	grep -h '^trim:' $(TRIM_LOGS)/6_0_trim.log
+	/usr/bin/time -f 'Elapsed time: %E. Peak memory: %MKB.' \
+	  $(TRIM_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_trim_route.tcl RUN_LOG_NAME_STEM=6_0_trim_route
+	grep -h '^trim-route:' $(TRIM_LOGS)/6_0_trim_route.log
 	$(TRIM_ORFS) do-6_final.sdc do-6_report do-gds
 	touch $@
 

@@ -506,6 +506,26 @@ column gives the router's remaining violations and the deck's markers.
      - -4.4 FF (1 endpoint)
      - not run
      - 0 router, 0 judged deck markers
+   * - trim-1
+     - rc-3's repair-step result
+     - first run of the trim step (no far-register moves, no launch clocks, margins 5 ps): 37 leaf copies, 12 buffers at far clusters, 13 driver swaps; route of the 200 changed nets stopped at 339 violations from its 3rd pass; a reroute of the 262 nets named in them, in a session of its own, ended at 0 (not a flow stage); stage reports and clock arrivals read on the extraction of the design with its violations
+     - 93,969
+     - 14,171.0, 568.2 in hold cells (4.01%)
+     - -15.0 (SS, 27 endpoints)
+     - -187.6
+     - -9.8 FF, 3 endpoints
+     - not read
+     - 339 router violations
+   * - trim-2
+     - rc-3's repair-step result
+     - the trim step with far registers moved to a near leaf (16) or buffered (4), read_pointer_q clocked from one buffer up, margins 10 ps: 5,710 hold cells (4.11%), 433 nets changed; route stopped at 427 violations, and a reroute of the 361 nets named in them in the same session ended at the same 427; stopped
+     - not read
+     - not read
+     - +10.5 in the session
+     - not read
+     - +1.3 in the session
+     - not read
+     - 427 router violations
 
 2 Records
 =========
@@ -533,3 +553,4 @@ The records of the runs that decided something follow.
 .. include:: cts-17.rst
 .. include:: eco-clock.rst
 .. include:: hold-eco.rst
+.. include:: eco-trim.rst

@@ -1,0 +1,117 @@
+rc-3, trim-1 to trim-3: a last ECO step that routes only what it changes
+-------------------------------------------------------------------------
+
+Cause
+~~~~~
+
+rc-3's sign-off left slack, clocks and electrical open (rc-3 record). Each
+ECO step before it routed the whole design again, and every whole route
+moved gated clock subtrees by tens of picoseconds (runs/eco-clock.rst), so a
+fix made on one extraction was undone by the route that followed it. The
+per-register clock arrivals of rc-3's extraction were read one corner a
+session (a probe script, not kept; the functional constraints, the routed
+SPEF):
+
+.. list-table:: rc-3 clock arrivals, all 17,205 core_clk registers
+   :header-rows: 1
+
+   * - Corner
+     - Mean (ps)
+     - From the mean (ps)
+     - Over 50 ps
+   * - SS
+     - 695.0
+     - -63.9 to +31.0
+     - 439
+   * - TT
+     - 509.9
+     - -53.7 to +29.7
+     - 61
+   * - FF
+     - 405.3
+     - -47.7 to +30.5
+     - 0
+
+The early end is made of whole leaves: the three leaves of
+u_transmit.g_port[1].g_entry[0].entry_clock (-63 ps at SS, -53 ps at TT,
+-47 ps at FF), three of u_transmit.g_port[0].stage_clock, the ten write-side
+leaves of u_transmit.g_port[0].u_queue.g_entry[2] (-55 to -61 ps at SS, but
+only -15 ps at FF) and four of u_scheduler.u_crossbar_high.g_port[0]. The
+eleven clock pins over 60 ps of slew at TT sit on five upper tree nets that
+each drive a few registers 50 to 80 um from the rest (the scan-enable
+register of group 0, two read-side entries of transmit port 1, the error
+slots of both ports). The 30 failing outputs are all launched by
+u_transmit.g_port[1].read_pointer_q, clocked 9 ps after the port mean; the
+eight slew misses are on the nets of two delay cells, two registers and
+eight small buffers.
+
+Step
+~~~~
+
+``flow/eco_trim.tcl`` works on the extraction of the repair step's result
+and routes only the nets that it changes, so that the other wires of the
+clock tree, and the arrivals it measured, stay:
+
+- a leaf whose registers lie over 40 ps from the mean at SS or FF gets a
+  copy of its leaf buffer on its load side, about 25 ps at SS and 13 ps at
+  FF; the tree net above keeps its wire;
+- a register over 52 ps of slew at SS, on a net where one is over 62 ps,
+  moves to the nearest leaf of the same tree within 30 um whose arrival lies
+  near the mean, or else behind a buffer at the middle of its cluster;
+- a register that launches a failing output path takes its clock from the
+  input of its clock buffer, where it still lies within 38 ps of the mean;
+- the driver of a net over 300 ps at SS is swapped for the next stronger
+  cell, a register gets a buffer beside it;
+- setup by sizing at a 10 ps margin, hold at 10 ps with the delay cells.
+
+Runs
+~~~~
+
+trim-1 (the step without the moves of far registers and launch clocks,
+margins 5 ps) made 37 leaf copies, 12 buffers on 5 nets and 13 driver
+swaps, and read setup +5.0 ps and hold +1.3 ps in its session. Its route of
+the 200 changed nets stopped at 339 violations from its 3rd pass to its
+20th. The extraction (6_final of trim-1, one corner a session):
+
+.. list-table:: trim-1 against rc-3
+   :header-rows: 1
+
+   * - Item
+     - rc-3
+     - trim-1
+   * - registers from the mean at SS (ps)
+     - -63.9 to +31.0 (439 over 50)
+     - -42.1 to +70.5 (6 over)
+   * - registers from the mean at TT (ps)
+     - -53.7 to +29.7 (61 over)
+     - -37.6 to +54.8 (2 over)
+   * - registers from the mean at FF (ps)
+     - -47.7 to +30.5
+     - -34.9 to +44.8
+   * - setup at SS, stage report (ps)
+     - -20.1 (28 endpoints)
+     - -15.0 (27)
+   * - hold at FF, stage report (ps)
+     - -4.4 (1)
+     - -9.8 (3)
+
+The leaf copies did what was planned, to within 2 ps. The late end came from
+the buffers at the far clusters, whose inputs see the long wire: their
+registers moved 25 to 40 ps later at SS, the scan-enable register of group
+0 from +20 to +63 ps. The output paths still failed because this session
+timed them against the port budget's reference register of the source
+extraction, while the stage report, reading the constraints afresh, takes
+the register nearest the new mean (u_slots.g_slot[12].generation_q[0],
+5.5 ps earlier than u_buffer.g_entry[2].low_q[51]). In a session of its own
+on trim-1's written design, the 262 nets named in the 339 violations lost
+their wires and were routed again: 2,752, 45, 3, 3 and 0 violations.
+
+trim-2 (the step as above) made 37 leaf copies, moved 16 far registers to a
+leaf and gave 4 more a buffer, clocked read_pointer_q from clkbal_2402_net
+(33.4 ps earlier at SS in the session), swapped 13 drivers, ended setup at
++10.5 ps and hold at +1.3 ps with 5,710 hold cells (4.11%), and changed 433
+nets. Its route stopped at 427 violations from its 4th pass, and a reroute
+of the 361 nets named in them in the same session ended at the same 427,
+violation for violation. It was stopped; the step now writes its design
+after the first route and ``flow/eco_trim_route.tcl`` reroutes the named
+nets in a session of its own (trim-3).
