@@ -38,13 +38,13 @@ proc pin_slack {pin side} {
     return $worst
 }
 
-# Each endpoint still failing hold gets delay cells on its own pin, one at a
-# time, up to the hold margin, while its setup slack stays 80 ps (one
+# Each endpoint still under the hold margin gets delay cells on its own pin,
+# one at a time, up to the margin, while its setup slack stays 80 ps (one
 # HB4xp67 at SS and its wire) over the setup margin; up to 50 endpoints and
 # 4 cells each, so that a broken constraint cannot fill the design. Cells
 # are named hold$first, hold$first+1 and so on.
 proc hold_fix_endpoints {margin setup_margin first} {
-    set ends [find_timing_paths -path_delay min -sort_by_slack -slack_max -1e-3 \
+    set ends [find_timing_paths -path_delay min -sort_by_slack -slack_max [expr {$margin - 1e-3}] \
         -group_path_count 50 -endpoint_path_count 1]
     set pins {}
     foreach end $ends {

@@ -189,7 +189,9 @@ summary leaves [format "%d register leaves, mean %.1f ps at SS and %.1f at FF; %
 # cluster of them, clusters being registers within 25 um of their first.
 # A buffer there made such registers 25 to 40 ps later at SS in a first
 # run of this step, since its input sees the long wire, so moving them is
-# tried first.
+# tried first. A register that stands alone is moved, cell and clock, next
+# to the nearest such leaf wherever it lies: in trim-3 a buffer made
+# u_test.g_group[0].scan_enable_q, 80 um from its tree, 63 ps late at SS.
 set split_slew  62.0
 set far_slew    52.0
 set cluster_um  25.0
@@ -250,7 +252,29 @@ proc nearest_leaf {candidates root iterm limit} {
     return $best
 }
 
+# Registers with no other far register within reach
+proc lone_registers {iterms reach} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set alone {}
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        set near 0
+        foreach other $iterms {
+            lassign [[$other getInst] getLocation] x1 y1
+            if {$other ne $iterm && (abs($x - $x1) + abs($y - $y1)) / double($dbu) <= $reach} {
+                set near 1
+                break
+            }
+        }
+        if {!$near} {
+            lappend alone $iterm
+        }
+    }
+    return $alone
+}
+
 set reparented 0
+set relocated 0
 set split_nets 0
 set split_buffers 0
 set dbu [$block getDbUnitsPerMicron]
@@ -287,7 +311,21 @@ foreach net [$block getNets] {
         incr reparented
     }
     set clusters {}
+    set alone [lone_registers $left $cluster_um]
     foreach iterm $left {
+        if {[lsearch -exact $alone $iterm] >= 0} {
+            set leaf [nearest_leaf $candidates $root $iterm 1e9]
+            if {$leaf ne ""} {
+                set inst [$iterm getInst]
+                lassign [$leaf getLocation] x y
+                $inst setLocation $x $y
+                $inst setPlacementStatus PLACED
+                $iterm disconnect
+                $iterm connect [[$leaf findITerm Y] getNet]
+                incr relocated
+                continue
+            }
+        }
         lassign [[$iterm getInst] getLocation] x y
         set placed 0
         for {set i 0} {$i < [llength $clusters]} {incr i} {
@@ -322,7 +360,7 @@ foreach net [$block getNets] {
     incr split_nets
 }
 summary split "$split_nets clock nets over [format %.0f $split_slew] ps at SS: $reparented registers moved to\
- a leaf, $split_buffers buffers"
+ a leaf, $relocated placed beside one, $split_buffers buffers"
 
 # ------------------------------------------------------------------------------
 # Launch clocks of failing outputs
