@@ -115,3 +115,64 @@ of the 361 nets named in them in the same session ended at the same 427,
 violation for violation. It was stopped; the step now writes its design
 after the first route and ``flow/eco_trim_route.tcl`` reroutes the named
 nets in a session of its own (trim-3).
+
+trim-3 (the step as committed, on rc-3's repair-step result in rc-3's
+build folder) repeated trim-2's session line for line up to the route (it is
+deterministic), wrote its design with the 427 violations after 51.1 minutes
+(peak 26.1 GB), and ``flow/eco_trim_route.tcl`` routed the 361 named nets
+again in 25.9 minutes (peak 19.4 GB): 3,205, 59, 4, 4 and 0 violations.
+Extraction and GDS took 9 minutes more. On its extraction:
+
+.. list-table:: trim-3 against rc-3 (stage reports and clock arrivals, one corner a session)
+   :header-rows: 1
+
+   * - Item
+     - rc-3
+     - trim-3
+   * - registers from the mean at SS (ps)
+     - -63.9 to +31.0 (439 over 50)
+     - -42.1 to +63.4 (1 over; the next latest +32.8)
+   * - registers from the mean at TT (ps)
+     - -53.7 to +29.7 (61 over)
+     - -37.8 to +49.7 (0 over)
+   * - registers from the mean at FF (ps)
+     - -47.7 to +30.5
+     - -35.0 to +40.8
+   * - worst register clock slew at TT (ps)
+     - 115.1 (11 over 60)
+     - 55.4 (0 over)
+   * - setup at SS, functional mode (ps)
+     - -20.1 (28 endpoints)
+     - +4.7 (0)
+   * - hold at SS / FF, functional mode (ps)
+     - +5.9 / -4.4 (1 endpoint at FF)
+     - -2.0 / -6.0 (1 endpoint each)
+   * - cells, hold cells
+     - 93,901, 5,554 (4.00%)
+     - 94,100, 5,710 (4.11%)
+
+The one register over is u_test.g_group[0].scan_enable_q, 80 um from the
+other registers of its tree net and from any leaf of its tree (the nearest
+such net's registers lie 86 um away), so it was buffered where it stands:
++20.3 ps before, +63.4 ps after at SS. The hold miss is the input path
+rx_length[2] to u_receive.first_length[2], which sat at +0.5 ps at SS
+before the step: the endpoint fix acts only on failing endpoints, and the
+port budget's reference register moved with the new mean (as in trim-1), so
+the path fell below zero once extracted. Both are open; the next run of the
+step needs the endpoint fix to act below the hold margin and a rule for a
+register that no leaf of its tree reaches (a buffer nearer the driver, or
+the register's input net one level up).
+
+Sign-off's slack, clocks and electrical checks were run alone on trim-3
+(``signoff run --only slack,clocks,electrical -j 4``, with rc-3's pending
+rows; not a whole sign-off). Electrical passed every item (its only failure
+was the stale pending row). Slack passed 53 of 54 items, setup and output
+setup at every corner and functional hold among them; the one miss is hold
+-10.2 ps at FF in capture mode on scan_en to
+u_test.g_group[0].scan_enable_q/D, the register that the far-cluster buffer
+made late. The input path that the stage report reads at -6.0 ps passes
+there.
+
+.. image:: trim-3.png
+
+Layout of trim-3 (``scripts/layout_picture.py`` on its DEF).

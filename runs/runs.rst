@@ -526,6 +526,16 @@ column gives the router's remaining violations and the deck's markers.
      - +1.3 in the session
      - not read
      - 427 router violations
+   * - trim-3
+     - rc-3's repair-step result
+     - the trim step as trim-2, then ``flow/eco_trim_route.tcl`` in a session of its own: 427 violations to 0 in 5 passes (25.9 min); step 51.1 + 25.9 min, peak 26.1 GB; stage reports and clock arrivals on its extraction: registers -42.1 to +63.4 ps from the mean at SS (1 over 50 ps, u_test.g_group[0].scan_enable_q), TT -37.8 to +49.7, FF -35.0 to +40.8; worst register clock slew at TT 55.4 ps
+     - 94,100
+     - 14,183.7, 582.3 in hold cells (4.11%)
+     - +4.7 (SS)
+     - 0.0
+     - -6.0 FF and -2.0 SS, 1 endpoint (rx_length[2])
+     - not read
+     - 0 router violations
 
 2 Records
 =========

@@ -35,13 +35,29 @@ whole run of the command on the same database, with `--record`, ended
 SIGNOFF OPEN with only slack, clocks and electrical open (see Exit
 criteria).
 
+Since rc-3 the ECO stage ends with a trim step (`flow/eco_trim.tcl` and
+`flow/eco_trim_route.tcl`) that routes only the nets it changes, so that the
+clock tree's other wires stay as measured. Its run trim-3, on rc-3's
+repair-step result in rc-3's build folder, brought the registers to within
+-42.1 and +63.4 ps of the mean clock arrival at SS with one register over
+50 ps (rc-3: 439 over), within 50 ps at TT and FF, the worst register clock
+slew at TT to 55.4 ps (rc-3: 115.1 ps), and setup at SS to +4.7 ps, with 0
+router violations (stage reports and clock arrivals on its extraction, one
+corner a session; runs/eco-trim.rst). Sign-off's slack and electrical
+checks, run alone on trim-3, pass every item but one: hold -10.2 ps at FF in
+capture mode on scan_en to u_test.g_group[0].scan_enable_q, the register
+that the step left 63.4 ps late. No whole sign-off of trim-3 has run, and
+the step has since changed for that register and for hold endpoints under
+the margin (not yet run).
+
 A whole `make signoff` takes about seven hours on 8 threads (rc-2 and
 rc-3: synthesis to global route about 73 minutes, detailed routing 42, the
 ECO stage about 3 hours with its extractions, the sign-off 44 minutes, then
 the scan-shift variant, the own checks and the hand-off views). The ECO stage tunes the
 clock leaves on the routed SPEF, then repairs setup by sizing and hold once
 at both corners on extracted parasitics, with the kit's delay cells freed
-for that repair, and routes the whole design again each time. The remaining
+for that repair, and routes the whole design again each time; the trim step
+then mends what that route left, routing only what it changes. The remaining
 misses are small and recorded in runs/hold-eco.rst and runs/eco-clock.rst:
 one hold endpoint at FF and 30 transmit outputs at SS that the final whole
 route moved past the repair's margins, eight pins over the slew limit
@@ -166,6 +182,23 @@ no check fails on yet:
   endpoints, but the stall's cause has not been found.
 - The `signoff` command reads `signoff/pending` when a run starts, so a row
   removed during a run still counts in that run (rc-3's first sign-off).
+- The trim step times the port budgets against the reference register that
+  the constraints chose on its source extraction, while the extracted result
+  is timed against the register nearest the new mean: trim-1 and trim-3 read
+  output setup and input hold 5 to 20 ps worse once extracted than in the
+  step's session.
+- In trim-3 the endpoint hold fix acted only on failing endpoints, and an
+  input path that sat at +0.5 ps before the step read -6.0 ps at FF in the
+  stage report (sign-off's check passes it); it now acts below the margin,
+  which no whole run of the step has tried yet.
+- In trim-3 a register that no leaf of its own tree reached within 30 um was
+  buffered where it stood, which made u_test.g_group[0].scan_enable_q 43 ps
+  later at SS; such a register is now placed beside the nearest leaf of its
+  tree, which lengthens its data nets (not yet run as a whole step).
+- In the trim step the detailed router stalls at the same violations when
+  the nets named in them are routed again in the same session (trim-2); a
+  session of its own cleared them in trim-1's and trim-3's designs, for a
+  reason not found.
 
 ## Use
 
@@ -187,7 +220,7 @@ placement picture).
 | `make early` | `signoff run --early` on the placed database |
 | `make scan-sim` | flushes all 16 scan chains of the stitched netlist in Icarus |
 | `make cts`, `make route-global`, `make route`, `make finish` | clock tree with its leaves balanced at global-route parasitics; global route with repair, detailed route, fill and GDS |
-| `make eco` | repair of the routed design of `FLOW_VARIANT` into the variant `FLOW_VARIANT-eco` |
+| `make eco` | repair of the routed design of `FLOW_VARIANT` through the variants `FLOW_VARIANT-clock` and `FLOW_VARIANT-eco` into `FLOW_VARIANT-trim`, which sign-off reads |
 | `make signoff` | the flow to GDS, the ECO stage, the whole `signoff run` of the ECO's result in both workload variants, the project's own checks and the hand-off views |
 | `make handoff`, `make handoff-negative` | the views for chip integration from the signed-off database, and each of their checks on a bad input |
 | `make signoff-checks`, `make signoff-checks-negative` | the project's own checks on the final database, and each on a bad input |
