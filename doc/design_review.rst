@@ -118,15 +118,15 @@ The findings are listed below. Testbench runs are named by their plusargs.
        enable tree a 10 ns cycle (section 8.4).
      - Scan shift simulation (scripts/scan_flush.py, job scan-sim of make
        signoff-checks), capture-mode timing of the sign-off run
-     - Open. The scan shift simulation flushes all 16 chains and, after one
-       capture cycle, shifts out no X on the final netlist of route-14, since
-       the SRAM wrappers present zero read data in test mode (section 4.3).
-       The scan-enable registers were clocked from the shift clock ahead of
-       the root mux in route-11 (747 ps ahead of shift_clk3's mean arrival at
-       SS); route-14 moved them onto tree leaves in the flow, against the RTL
-       (an equivalence failure), and the RTL now clocks each from its group
-       clock (section 8.2), which cts-16 laid out and no routed run has
-       signed off yet. Capture setup was met at route-11 and route-14.
+     - Passes at rc-4 (the release run): the scan shift simulation flushes
+       all 16 chains of the final netlist and, after one capture cycle,
+       shifts out no X, since the SRAM wrappers present zero read data in
+       test mode (section 4.3); each group's scan-enable register is clocked
+       from its group clock (section 8.2), and the sign-off's capture-mode
+       timing passes at every corner (setup +1,448.9 ps at SS, hold +5.3 ps
+       at FF). Route-11 clocked these
+       registers ahead of the root multiplexer (747 ps ahead of shift_clk3's
+       mean arrival at SS).
    * - R9
      - The macro columns can be crossed only on M6, because M5 and M7 run
        north to south.

@@ -1,4 +1,4 @@
-rc-3, trim-1 to trim-3: a last ECO step that routes only what it changes
+rc-3, trim-1 to trim-4: a last ECO step that routes only what it changes
 -------------------------------------------------------------------------
 
 Cause
@@ -57,12 +57,16 @@ clock tree, and the arrivals it measured, stay:
   FF; the tree net above keeps its wire;
 - a register over 52 ps of slew at SS, on a net where one is over 62 ps,
   moves to the nearest leaf of the same tree within 30 um whose arrival lies
-  near the mean, or else behind a buffer at the middle of its cluster;
+  near the mean; a register with no other far register within 25 um is
+  placed beside the nearest such leaf wherever it lies (since trim-4), and
+  the rest get a buffer at the middle of their cluster;
 - a register that launches a failing output path takes its clock from the
   input of its clock buffer, where it still lies within 38 ps of the mean;
 - the driver of a net over 300 ps at SS is swapped for the next stronger
   cell, a register gets a buffer beside it;
-- setup by sizing at a 10 ps margin, hold at 10 ps with the delay cells.
+- setup by sizing at a 10 ps margin, hold at 10 ps with the delay cells,
+  then delay cells on the pin of each endpoint still under the hold margin
+  (under zero before trim-4).
 
 Runs
 ~~~~
@@ -176,3 +180,75 @@ there.
 .. image:: trim-3.png
 
 Layout of trim-3 (``scripts/layout_picture.py`` on its DEF).
+
+trim-4 (the step as committed at "Trim step: a lone far register ...", on
+rc-3's repair-step result in rc-3's build folder) made 37 leaf copies, moved
+16 far registers to a leaf, placed 3 lone ones beside a leaf and buffered 1
+cluster, clocked read_pointer_q from one buffer up, swapped 13 drivers, and
+gave 2 endpoints under the hold margin 2 delay cells each
+(u_receive.first_length[2]/D, 30.5 ps after, and a transmit entry's scan
+input), with 5,712 hold cells (4.11%). 440 nets changed. The session wrote
+its design after 57.0 minutes (peak 26.4 GB) with 502 violations, and
+``flow/eco_trim_route.tcl`` routed the 397 named nets again in 27.0 minutes
+(peak 20.1 GB): 3,477, 181, 68, 8, 8 and 0 violations. Extraction, GDS and
+the stage reports took 9 minutes more.
+
+.. list-table:: trim-4 against trim-3 and rc-3
+   :header-rows: 1
+
+   * - Item
+     - rc-3
+     - trim-3
+     - trim-4
+   * - largest register distance from the mean at SS (ps, own clock check)
+     - 63.8 (439 over 50)
+     - 63.4 (1 over)
+     - 42.0 (0 over; -42.0 to +29.0)
+   * - largest register distance from the mean at FF (ps, own clock check)
+     - 47.7
+     - 40.8
+     - 35.0 (-35.0 to +30.1)
+   * - port registers from the port mean, SS / TT / FF (ps, sign-off)
+     - 60.2 / 50.9 / under 50
+     - not read
+     - 39.5 / 35.6 / 32.9
+   * - worst register clock slew at TT (ps, sign-off)
+     - 115.1 (11 over 60)
+     - 55.4 (own reading)
+     - 55.3 (0 over)
+   * - setup at SS, functional mode (ps, sign-off)
+     - -21.7 (30 outputs)
+     - +4.7 (stage report)
+     - +5.4 (output setup +10.7)
+   * - hold at FF, functional mode (ps, sign-off)
+     - -4.4 (1 endpoint)
+     - -6.0 (stage report)
+     - +5.3
+   * - hold at FF, capture mode (ps, sign-off)
+     - -4.4
+     - -10.2
+     - +5.3
+   * - slew at SS (ps, sign-off)
+     - 348.5 (8 pins over 320)
+     - under 320
+     - 299.8 (0 over)
+   * - cells, hold cells
+     - 93,901, 5,554 (4.00%)
+     - 94,100, 5,710 (4.11%)
+     - 94,099, 5,712 (4.11%)
+
+Sign-off's slack, clocks, electrical, placement, routing and power checks
+were run alone on trim-4 with ``--record`` (``signoff run --only ... -j 4``,
+with the pending rows of trim-3): every item of each check passed, and slack
+and clocks failed only on their pending rows, which were then removed. The
+own checks (``make signoff-checks``) passed every item on it: functional skew
+42.0 ps at SS and 35.0 ps at FF, shift-edge offsets 2,334 to 2,651 ps at SS
+and 2,367 to 2,625 ps at FF, chains, the scan flush and the four-state run.
+The worst setup path at SS is now internal, u_scheduler.started_which_q[9]
+to u_scheduler.u_order.entry_onehot[21] at +5.4 ps, and the worst hold path
+at FF a transmit entry's scan input at +5.3 ps. The whole sign-off of this
+database is run rc-4.
+
+.. image:: trim-4.png
+
+Layout of trim-4 (``scripts/layout_picture.py`` on its DEF).

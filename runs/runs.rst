@@ -536,6 +536,36 @@ column gives the router's remaining violations and the deck's markers.
      - -6.0 FF and -2.0 SS, 1 endpoint (rx_length[2])
      - not read
      - 0 router violations
+   * - trim-4
+     - rc-3's repair-step result
+     - the trim step with lone far registers placed beside a leaf (3) and the endpoint hold fix below the margin (2 endpoints); first route 502 violations, ``flow/eco_trim_route.tcl`` 0 in 6 passes; step 57.0 + 27.0 min, peak 26.4 GB; sign-off's slack, clocks, electrical, placement, routing and power checks alone pass every item (port registers within 39.5 ps of the mean at SS, clock slew 55.3 ps at TT); own checks pass (functional skew 42.0 ps SS, 35.0 ps FF)
+     - 94,099
+     - 14,183.6, 582.5 in hold cells (4.11%)
+     - +5.4 (SS, sign-off)
+     - 0.0
+     - +5.3 FF (sign-off)
+     - not read
+     - 0 router violations
+   * - rc-4
+     - release commit "trim-4: ..." (6e954ad), clean clone with rc-3's build folder (stages to the repair step reused by content stamps, trim step as trim-4)
+     - ``make signoff``: SIGNOFF PASS, 29 checks passed, five not applicable; scan-shift variant power and IR pass (43.8 mW, 0.44% each rail); own checks pass; hand-off views written (again with ``HANDOFF_RUN=rc-4``); functional IR drop 1.84% VDD, 2.34% VSS at 122.6 mW
+     - 94,099
+     - 14,183.6, 582.5 in hold cells (4.11%)
+     - +5.4 (SS, sign-off)
+     - 0.0
+     - +5.3 FF (sign-off)
+     - 0 (rc-2's global route)
+     - 0 router, 0 judged deck markers, LVS clean (sign-off)
+   * - rc-4 release
+     - release commit, rc-4's checkout and database
+     - ``signoff run --release -j 4``: SIGNOFF PASS with the release bars, 29 passed; every figure equal to rc-4's
+     - 94,099
+     - 14,183.6
+     - +5.4 (SS)
+     - 0.0
+     - +5.3 FF
+     - not read
+     - 0 router, 0 judged deck markers
 
 2 Records
 =========
@@ -564,3 +594,4 @@ The records of the runs that decided something follow.
 .. include:: eco-clock.rst
 .. include:: hold-eco.rst
 .. include:: eco-trim.rst
+.. include:: rc-4.rst

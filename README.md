@@ -9,90 +9,81 @@ from the receive port to the transmit ports. Software sets up the trees and
 reads counters over AHB-Lite on its own clock. The block is one flat level,
 `wetherby`, in ASAP7 at 1.0 GHz, with `SLOTS` = 32 slots of 2 KB.
 
-![Layout of wetherby at run rc-3, registers coloured by unit](runs/rc-3.png)
+![Layout of wetherby at run rc-4, registers coloured by unit](runs/trim-4.png)
 
-Layout at run rc-3 (clean build, `make signoff`): the four macro columns
-stand on the south edge, each column's macros two rows apart, with the
-receive unit (blue) and channel L's write path (purple) on the west, the
-slot table (red) across the north of the middle, the control registers
-(pink) in the middle, and the transmit unit (brown) in the east and reaching
-into the middle. Grey cells are logic that synthesis no longer names by
-unit, and fill.
+Layout at run rc-4, the release run: the four macro columns stand on the
+south edge, each column's macros two rows apart, with the receive unit
+(blue) and channel L's write path (purple) on the west, the slot table (red)
+across the north of the middle, the control registers (pink) in the middle,
+and the transmit unit (brown) in the east and reaching into the middle. Grey
+cells are logic that synthesis no longer names by unit, and fill.
 
-**Status: not signed off, and release 1.0 is not made.** The last whole
-sign-off ran on rc-3, a clean build by `make signoff` (stages up to detailed
-routing built in rc-2's build folder from the commit "Global-route hook
-comment: route-21's repair call was setup and hold together", whose inputs
-to those stages no later commit changes; the ECO stage, sign-off and own
-checks at the commit "ECO setup margin round bounded at 150 iterations";
-runs/hold-eco.rst). Its sign-off ended SIGNOFF FAIL with 22 checks passed,
-among them bench, coverage, mutants, gatesim, equiv, rtl, crossings, power,
-ir and the goals. Routing, drc and lvs failed only on their pending rows,
-which that run read before they were removed (each check's own items
-passed: no router violation, no judged deck marker, LVS clean). Slack,
-clocks, electrical and record stayed open with the figures below. A second
-whole run of the command on the same database, with `--record`, ended
-SIGNOFF OPEN with only slack, clocks and electrical open (see Exit
-criteria).
+**Release 1.0. The design is signed off.** Release 1.0 is the commit
+"trim-4: the trim step as committed, run whole on rc-3's repair-step
+result, ..." (6e954ad). Run rc-4 is `make signoff` on a clean clone of that
+commit: the `signoff` command ended **SIGNOFF PASS** (29 checks passed, none
+open, five not applicable: frozen, antenna, rebuilt, levels and faults), the
+scan-shift variant's power and IR checks passed (SIGNOFF PARTIAL, as that
+variant runs only those two), every own check passed and `make handoff`
+wrote every view. `signoff run signoff/wetherby.toml --release` on the same
+checkout and database, with the release bars, ended **SIGNOFF PASS** (29
+passed, the same five not applicable). The hand-off views were written again
+after the run with `HANDOFF_RUN=rc-4`, so that their manifest names the run;
+`make signoff HANDOFF_RUN=NAME` does both in one command. Records:
+[runs/rc-4.rst](runs/rc-4.rst), worst paths and IR drop of each mode in
+[runs/rc-4-paths.txt](runs/rc-4-paths.txt).
 
-Since rc-3 the ECO stage ends with a trim step (`flow/eco_trim.tcl` and
-`flow/eco_trim_route.tcl`) that routes only the nets it changes, so that the
-clock tree's other wires stay as measured. Its run trim-3, on rc-3's
-repair-step result in rc-3's build folder, brought the registers to within
--42.1 and +63.4 ps of the mean clock arrival at SS with one register over
-50 ps (rc-3: 439 over), within 50 ps at TT and FF, the worst register clock
-slew at TT to 55.4 ps (rc-3: 115.1 ps), and setup at SS to +4.7 ps, with 0
-router violations (stage reports and clock arrivals on its extraction, one
-corner a session; runs/eco-trim.rst). Sign-off's slack and electrical
-checks, run alone on trim-3, pass every item but one: hold -10.2 ps at FF in
-capture mode on scan_en to u_test.g_group[0].scan_enable_q, the register
-that the step left 63.4 ps late. No whole sign-off of trim-3 has run, and
-the step has since changed for that register and for hold endpoints under
-the margin (not yet run).
+rc-4's build folder is the clone's own. Its stages up to the ECO stage's
+repair step were built there for rc-3 from commits whose inputs to those
+stages the release commit leaves unchanged, and `make` reused them by their
+content stamps; the trim step ran there at the release commit's content
+(run trim-4), and the sign-off, own checks and hand-off views at the release
+commit. A `make signoff` from an empty build folder takes about 8 hours on 8
+threads, longer than one working session, and has not yet completed at the
+release commit: run rc-5, started on an empty build folder of a clean clone
+of the release commit, is in progress and is meant to give the same final
+database.
 
-A whole `make signoff` takes about seven hours on 8 threads (rc-2 and
-rc-3: synthesis to global route about 73 minutes, detailed routing 42, the
-ECO stage about 3 hours with its extractions, the sign-off 44 minutes, then
-the scan-shift variant, the own checks and the hand-off views). The ECO stage tunes the
-clock leaves on the routed SPEF, then repairs setup by sizing and hold once
-at both corners on extracted parasitics, with the kit's delay cells freed
-for that repair, and routes the whole design again each time; the trim step
-then mends what that route left, routing only what it changes. The remaining
-misses are small and recorded in runs/hold-eco.rst and runs/eco-clock.rst:
-one hold endpoint at FF and 30 transmit outputs at SS that the final whole
-route moved past the repair's margins, eight pins over the slew limit
-(the worst on a delay cell's output), and the clock targets, which the clock
-step misses because each whole route moves the leaves of some gated
-subtrees by tens of picoseconds.
+One item stays open, as a row of the project's own in `signoff/pending`
+that no sign-off check reads: rx_tvalid and rx_tlast reach the rx_tready
+register through one gate level (two strictly registered versions failed
+the bench). The weaknesses that no check fails on are listed under Targets
+and results.
+
+The ECO stage that closed the design ends with a trim step
+(`flow/eco_trim.tcl` and `flow/eco_trim_route.tcl`) that works on the
+extraction of the repair step's whole route and routes only the nets that
+it changes, so that the clock tree's other wires and arrivals stay as
+measured: copies of leaf buffers for leaves over 40 ps from the mean, far
+registers moved to a leaf of their tree, the launch clock of the one
+register that drives the failing outputs taken one buffer up, drivers of
+slow nets swapped, setup and hold repaired at 10 ps margins (runs/eco-trim.rst).
+
+A whole `make signoff` takes about eight hours on 8 threads (rc-2 and rc-3:
+synthesis to global route about 73 minutes, detailed routing 42, the ECO
+stage about 3 hours with its extractions, then the trim step 1 h 33 min at
+trim-4, the sign-off 43 minutes at rc-4, then the scan-shift variant, the own
+checks and the hand-off views).
 
 The frozen RTL measures 11,481 um² of standard cells after synthesis at
 freeze (12,737 um² once every flip-flop is a scan flop) and 25,153 um² of
 macros. At 56% utilization and 1.2:1 this gives a core of 284.796 x 237.330
 um and a die of 289.116 x 241.650 um, which `flow/config.mk` fixes. The
 revised RTL synthesizes to 11,017 um² of standard cells, 77 um² (0.7%) less
-than the frozen RTL with the same flow settings (11,094 um²). After the tree
-and its repair the cells cover 13,945 um² (run cts-14), 58.3% of the core
-with taps and macros (route-14).
+than the frozen RTL with the same flow settings (11,094 um²). At rc-4 the
+cells cover 14,184 um², 58.62% of the core with taps and macros.
 
 ## Exit criteria
 
-The five exit criteria of the requirements, against the last whole sign-off
-(rc-3, clean build):
+The five exit criteria of the requirements, against the release run rc-4:
 
 | Criterion | Met | Figure | Run |
 |---|---|---|---|
-| Setup and hold in all three modes at both corners | no | register setup passes at every corner; output setup -21.7 ps at SS on 30 transmit outputs; hold -4.4 ps at FF on one scan input in each mode, passing at SS and TT | rc-3 sign-off |
-| IR drop on both workloads | yes | functional 1.84% on VDD and 2.34% on VSS at 122.5 mW; scan shift 0.44% VDD and 0.44% VSS at 43.7 mW | rc-3 sign-off |
-| Shift-edge offset, 2.5 ns within 0.25 ns | yes | 2,334 to 2,650 ps at SS and 2,367 to 2,625 ps at FF, at the flops of the final database | rc-3 (`make signoff-checks`) |
-| Final-netlist latency and throughput | yes | first beat after 10 cycles (at most 12); 1000, 667 and 500 beats per 1,000 cycles at fanouts two, three and four | rc-3 gatesim |
-| Vt mix and hold-buffer share | yes | SLVT 4.96% of cells (at most 28%); hold cells 4.00% of cell area (under 8%) | rc-3 (`scripts/check_area.tcl`) |
-
-A second whole run of the command on rc-3's database, with `--record` and
-the pending list without the routing, drc, lvs and record rows, ended
-**SIGNOFF OPEN**: 25 checks passed, routing, drc and lvs among them, and only
-slack, clocks and electrical stayed open, each on its pending row (record is
-not applicable in a `--record` run, which renewed `runs/signoff.csv`). Only
-SIGNOFF PASS is signed off.
+| Setup and hold in all three modes at both corners | yes | setup +5.4 ps at SS (functional; output setup +10.7 ps), hold +5.3 ps at FF in every mode; shift and capture setup +1,448.9 ps at SS; every item at SS, TT and FF passes | rc-4 sign-off |
+| IR drop on both workloads | yes | functional 1.84% on VDD and 2.34% on VSS at 122.6 mW; scan shift 0.44% VDD and 0.44% VSS at 43.8 mW | rc-4 sign-off |
+| Shift-edge offset, 2.5 ns within 0.25 ns | yes | 2,334 to 2,651 ps at SS and 2,367 to 2,625 ps at FF, at the flops of the final database | rc-4 (`make signoff-checks`) |
+| Final-netlist latency and throughput | yes | first beat after 10 cycles (at most 12); 1000, 667 and 500 beats per 1,000 cycles at fanouts two, three and four | rc-4 gatesim |
+| Vt mix and hold-buffer share | yes | SLVT 4.96% of cells (at most 28%); hold cells 4.11% of cell area (under 8%) | rc-4 (`scripts/check_area.tcl`) |
 
 ## Targets and results
 
@@ -102,36 +93,36 @@ on the committed RTL; flow figures from the runs recorded in
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Receive beats per 1,000 cycles, fanout 2 | 1000 | 1000 at RTL and on the final netlist | bench `test=workload`; rc-3 gatesim |
-| First receive beat to first transmit beat | at most 12 cycles | 10 at RTL and on the final netlist | bench; rc-3 gatesim |
-| Receive beats per 1,000 cycles, fanout 3, random lengths | at least 666 | 667 at RTL and on the final netlist | bench `test=odd_fanout`; rc-3 gatesim |
-| Receive beats per 1,000 cycles, fanout 4, random lengths | at least 500 | 500 at RTL and on the final netlist | bench `test=fanouts`; rc-3 gatesim |
-| Coverage of lines and branches | 90% | 100% and 100% | rc-3 sign-off |
-| Mutants caught | 85% and 70% | 96.7% and 100% | rc-3 sign-off |
-| Setup and hold, all modes and corners, routed | 0 | output setup -21.7 ps at SS (30 outputs); hold -4.4 ps at FF (1 endpoint in each mode); register setup and hold at SS and TT pass (listed miss) | rc-3 sign-off |
-| Slew, capacitance and fanout | Liberty and SDC limits | 8 pins over 320 ps at SS, worst 348.5 ps at a delay cell's output; capacitance passes (listed miss) | rc-3 sign-off |
-| Port skew at port registers and clock pin slew | 50 ps and 60 ps | port registers up to 60.2 ps from the mean clock arrival at SS (64 of 3,187 over 50 ps) and 50.9 ps at TT (6 over), pass at FF; clock pins up to 115.1 ps of slew at TT (11 of 17,313 over 60 ps), worst at u_transmit.g_port[0].error_slot_q[0] (listed miss) | rc-3 sign-off |
-| Functional skew over core_clk registers | within 50 ps of the mean (specification, section 8.2) | final database: 63.8 ps at SS (439 of 17,205 over) and 47.7 ps at FF (pass); a second pass of the clock step on eco-5's result read 68.8 ps at SS and 31.8 ps at FF (listed miss) | rc-3 (`make signoff-checks`); clock2 |
-| Placed standard cells | about 50,000 | 93,901 after the ECO (14,158 um², taps and macros apart; 5,554 of them hold cells) | rc-3 sign-off |
-| Utilization at the outline | 56% | 58.58% | rc-3 (`scripts/check_area.tcl`) |
-| Die area | at most 69,870 um² | 69,865 um² | rc-3 sign-off (goals) |
-| Global-route overflow | 0 | 0 | rc-2 global route (rc-3's stages up to detailed routing) |
-| Router violations and deck markers | 0 | 0 router violations, 0 judged deck markers, LVS clean | rc-3 sign-off |
-| Hold-buffer share | under 8% of cell area | 4.00% (5,554 cells, 566.5 um²) | rc-3 (`scripts/check_area.tcl`) |
-| Static IR drop, both workloads | 2.4% | functional 1.84% VDD and 2.34% VSS at 122.5 mW; scan shift 0.44% VDD and 0.44% VSS at 43.7 mW | rc-3 sign-off |
-| Shift-edge offset between groups | 2.5 ns within 0.25 ns | 2,334 to 2,650 ps at SS and 2,367 to 2,625 ps at FF, at the flops of the final database | rc-3 (`make signoff-checks`) |
-| Equivalence with the synthesized netlist | every register and output | pass | rc-3 sign-off |
-| Scan chains | 16, within 2% | 1,080 to 1,085 flops (0.46%); all 16 flush on the final netlist | rc-3 (`make signoff-checks`) |
-| SLVT share | at most 28% of cells | 4.96% (4,661 of 93,901 cells) | rc-3 (`scripts/check_area.tcl`) |
+| Receive beats per 1,000 cycles, fanout 2 | 1000 | 1000 at RTL and on the final netlist | bench `test=workload`; rc-4 gatesim |
+| First receive beat to first transmit beat | at most 12 cycles | 10 at RTL and on the final netlist | bench; rc-4 gatesim |
+| Receive beats per 1,000 cycles, fanout 3, random lengths | at least 666 | 667 at RTL and on the final netlist | bench `test=odd_fanout`; rc-4 gatesim |
+| Receive beats per 1,000 cycles, fanout 4, random lengths | at least 500 | 500 at RTL and on the final netlist | bench `test=fanouts`; rc-4 gatesim |
+| Coverage of lines and branches | 90% | 100% and 100% | rc-4 sign-off |
+| Mutants caught | 85% and 70% | 96.7% and 100% | rc-4 sign-off |
+| Setup and hold, all modes and corners, routed | 0 | setup +5.4 ps at SS (u_scheduler.started_which_q[9] to u_scheduler.u_order.entry_onehot[21]), output setup +10.7 ps at SS; hold +5.3 ps at FF in every mode, +12.9 ps at SS | rc-4 sign-off |
+| Slew, capacitance and fanout | Liberty and SDC limits | 0 pins over; worst slew 299.8 ps at SS against 320 ps, worst load 14.6 fF against 23.0 fF | rc-4 sign-off |
+| Port skew at port registers and clock pin slew | 50 ps and 60 ps | port registers within 39.5 ps of the mean clock arrival at SS, 35.6 ps at TT and 32.9 ps at FF (0 of 3,187 over); clock pins at most 55.3 ps of slew at TT (0 of 17,313 over) | rc-4 sign-off |
+| Functional skew over core_clk registers | within 50 ps of the mean (specification, section 8.2) | final database: registers within 42.0 ps of the mean at SS and 35.0 ps at FF (0 of 17,205 over) | rc-4 (`make signoff-checks`) |
+| Placed standard cells | about 50,000 | 94,099 after the ECO (14,184 um², taps and macros apart; 5,712 of them hold cells) | rc-4 sign-off |
+| Utilization at the outline | 56% | 58.62% | rc-4 (`scripts/check_area.tcl`) |
+| Die area | at most 69,870 um² | 69,865 um² | rc-4 sign-off (goals) |
+| Global-route overflow | 0 | 0 | rc-2 global route (rc-4's stages up to detailed routing) |
+| Router violations and deck markers | 0 | 0 router violations, 0 judged deck markers, LVS clean | rc-4 sign-off |
+| Hold-buffer share | under 8% of cell area | 4.11% (5,712 cells, 582.5 um²) | rc-4 (`scripts/check_area.tcl`) |
+| Static IR drop, both workloads | 2.4% | functional 1.84% VDD and 2.34% VSS at 122.6 mW; scan shift 0.44% VDD and 0.44% VSS at 43.8 mW | rc-4 sign-off |
+| Shift-edge offset between groups | 2.5 ns within 0.25 ns | 2,334 to 2,651 ps at SS and 2,367 to 2,625 ps at FF, at the flops of the final database | rc-4 (`make signoff-checks`) |
+| Equivalence with the synthesized netlist | every register and output | pass | rc-4 sign-off |
+| Scan chains | 16, within 2% | 1,080 to 1,085 flops (0.46%); all 16 flush on the final netlist | rc-4 (`make signoff-checks`) |
+| SLVT share | at most 28% of cells | 4.96% (4,666 of 94,099 cells) | rc-4 (`scripts/check_area.tcl`) |
 
-After the ECO the design holds 93,901 cells (rc-3), 88% over the planned
-50,000, of which 5,554 are hold cells. `SLOTS` was set to 32,
+After the ECO the design holds 94,099 cells (rc-4), 88% over the planned
+50,000, of which 5,712 are hold cells. `SLOTS` was set to 32,
 the value nearest the plan, after synthesis at 64 slots gave 109,268 cells
 (run place-1). The transmit ports' 576-bit queues and output registers and
 the slot table make up most of the difference.
 
-Open items, each with its figure, stand in `signoff/pending`. Weaknesses that
-no check fails on yet:
+The open item stands in `signoff/pending`. Weaknesses that no check fails on
+yet:
 
 - The shift groups are balanced by moving register arrays to a neighbouring
   group's clock, and in a trial placement of that RTL the placer put some of
@@ -140,7 +131,7 @@ no check fails on yet:
   them there, and place-8 has not been measured for it.
 - At RTL no port belongs to shift group 2, so the bench cannot see a fault in
   shift_clk2 alone. The sign-off's gatesim runs the twelve bench runs on
-  the final netlist (all pass at route-11); the scan-fill workload has run
+  the final netlist (all pass at rc-4); the scan-fill workload has run
   there only as the power workload of the shift variant.
 - When a tree-table write meets an allocation, the bench accepts either slot
   that the two masks allow. The three-removal and core-reset coverage tests
@@ -187,18 +178,19 @@ no check fails on yet:
   is timed against the register nearest the new mean: trim-1 and trim-3 read
   output setup and input hold 5 to 20 ps worse once extracted than in the
   step's session.
-- In trim-3 the endpoint hold fix acted only on failing endpoints, and an
-  input path that sat at +0.5 ps before the step read -6.0 ps at FF in the
-  stage report (sign-off's check passes it); it now acts below the margin,
-  which no whole run of the step has tried yet.
-- In trim-3 a register that no leaf of its own tree reached within 30 um was
-  buffered where it stood, which made u_test.g_group[0].scan_enable_q 43 ps
-  later at SS; such a register is now placed beside the nearest leaf of its
-  tree, which lengthens its data nets (not yet run as a whole step).
+- The margins at rc-4 are small: setup +5.4 ps at SS, hold +5.3 ps at FF,
+  the worst data slew 299.8 ps against 320 ps (the D pin of
+  u_test.g_group[3].scan_enable_q) and the worst clock pin slew 55.3 ps
+  against 60 ps. The trim step has run whole once (trim-4), on rc-3's
+  repair-step result; a change upstream of it gives it another database,
+  and whether it closes that one is not known.
+- The trim step places a lone far register beside a leaf of its tree, which
+  lengthens the register's data nets (three registers in trim-4); their
+  paths pass, but nothing bounds that length.
 - In the trim step the detailed router stalls at the same violations when
   the nets named in them are routed again in the same session (trim-2); a
-  session of its own cleared them in trim-1's and trim-3's designs, for a
-  reason not found.
+  session of its own cleared them in trim-1's, trim-3's and trim-4's designs,
+  for a reason not found.
 
 ## Use
 
@@ -248,8 +240,8 @@ FF, the SDC of each mode, the scan chain description, the timing and IR-drop
 reports and the bench figures on the final netlist, with a manifest naming
 the run and the commit. It rebuilds nothing and stops on a missing input. It
 checks that the database, GDS and constraints are those the sign-off judged,
-and reads the abstract and the models back. On route-11 it wrote every view
-in 4 min 20 s (`-j4`). The models carry no derates or clock uncertainty,
+and reads the abstract and the models back. At rc-4 it wrote every view in
+11.5 minutes within `make signoff`. The models carry no derates or clock uncertainty,
 and they exist for the functional mode only.
 
 ## Documents
