@@ -15,33 +15,46 @@ Specification, section 1, with 12 SRAM macros in four columns on the south
 edge of its core. The ports, formats and registers are those of Wetherby-RFE
 Interface Description, section 2, and are not repeated here.
 
-The sign-off figures below come from run rc-3 (clean build,
-``make signoff``), the latest design on which the whole sign-off has run in
-both workload variants, and ``make handoff`` wrote the views of section 10
-from rc-3's final database after that sign-off (its manifest names the
-commit "rc-3's repair step routed clean", with the pending list changed in
-the checkout). Pin positions of section 2 are given for route-11's abstract
-and rc-3's layout side by side.
+The sign-off figures below come from run rc-4, ``make signoff`` in a clean
+clone at commit 6e954ad, on the final database of the flow variant
+base-trim (the routed design after its ECO stage). The build folder of that
+clone already held every stage up to and including the ECO stage, built
+earlier by content stamps (rc-3's stages, then the trim step of the ECO
+stage in run trim-4), and rc-4 did not rebuild them. The sign-off ran in
+both workload variants on that database, and ``make handoff`` wrote the
+views of section 10 from it after the sign-off. Pin positions of section 2
+are read from rc-4's abstract.
 
-**The block is not signed off.** Output setup, hold, slew, port skew and
-clock slew fail at rc-3, and section 11 lists every open item with its
-figure. The views are given so that floorplanning, power planning and test
-planning of the chip can proceed, and they will be issued again from the
-signed-off database.
+The sign-off command printed the verdict below for the functional
+workload.
 
-The main figures of rc-3, from its sign-off run, are listed below.
+::
+
+   SIGNOFF PASS wetherby-func: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The scan-shift workload runs only the power and IR drop checks, and both
+passed (verdict SIGNOFF PARTIAL, as in every run of that variant). The
+project's own checks passed, and the hand-off views were written. A second
+run of the sign-off command on the same database, with the release bars
+(``--release``), printed the same verdict.
+
+**The block is signed off at rc-4.** Every applicable check of the
+sign-off passes, and section 11 lists the one item that stays open and the
+checks that ran only in part.
+
+The main figures of rc-4, from its sign-off run, are listed below.
 
 ============================== ==================================
-Quantity                       Value at rc-3
+Quantity                       Value at rc-4
 ============================== ==================================
-Placed cells                   93,901
-Standard-cell area             14,158 um²
+Placed cells                   94,099
+Standard-cell area             14,184 um²
 Macro area                     25,153 um²
 Utilization                    58.6%
 Registers                      17,313
 Wire length                    1,131 mm on M2 to M7
-Power, functional workload     122.5 mW at TT (estimate, section 8)
-Power, scan-shift workload     43.7 mW at TT (estimate, section 8)
+Power, functional workload     122.6 mW at TT (estimate, section 8)
+Power, scan-shift workload     43.8 mW at TT (estimate, section 8)
 ============================== ==================================
 
 2 Outline and pins
@@ -55,7 +68,7 @@ origin at the south-west corner. The core spans 2.160 to 286.956 um in x and
 2.160 to 239.490 um in y. The 2.16 um between the core and the die edge hold
 the pins and no cells. The outline is fixed by the specification and does not
 change with later runs of the flow, and the die and core sizes read by the
-sign-off of rc-3 are those given here.
+sign-off of rc-4 are those given here.
 
 2.2 Pin map
 -----------
@@ -64,38 +77,37 @@ Every signal pin is a rectangle of 0.024 x 0.084 um that touches the die
 edge, on M4 on the west and east edges and on M5 on the north and south
 edges. Each interface sits on one stretch of one edge, as listed below. The
 placer orders the pins of each interface within its stretch, so their
-positions follow the placement and move between runs, although the pin and
-floorplan scripts have not changed since route-11. The route-11 spans are
-read from the abstract that ``make handoff`` wrote for route-11, and the
-rc-3 spans from rc-3's final layout as its sign-off exported it. Both runs
-have the same pin counts, and the spans give the pin centres along the
-edge.
+positions follow the placement and can move between runs. The spans below
+are read from the abstract that ``make handoff`` wrote for rc-4, and give
+the pin centres along the edge. The abstract issued earlier for route-11
+has the same pin counts but other positions, and rc-4's abstract replaces
+it.
 
-====== ======================================================== ===== ===== ===================== =====================
-Edge   Ports                                                    Pins  Layer Span at route-11 (um) Span at rc-3 (um)
-====== ======================================================== ===== ===== ===================== =====================
-West   rx\_*                                                    605   M4    y 105.708 to 237.228  y 102.540 to 229.932
-East   tx0\_*                                                   625   M4    y 120.876 to 180.780  y 120.876 to 180.780
-East   tx1\_*                                                   625   M4    y 2.412 to 120.780    y 7.500 to 120.780
-North  ev\_*                                                    66    M5    x 124.428 to 143.148  x 129.516 to 156.780
-South  ahb\_*, core_clk, fabric_clk, test_clk, core_rst_n,      125   M5    x 114.540 to 156.780  x 114.540 to 156.780
+====== ======================================================== ===== ===== ====================
+Edge   Ports                                                    Pins  Layer Span at rc-4 (um)
+====== ======================================================== ===== ===== ====================
+West   rx\_*                                                    605   M4    y 102.540 to 229.932
+East   tx0\_*                                                   625   M4    y 120.876 to 180.780
+East   tx1\_*                                                   625   M4    y 7.500 to 120.780
+North  ev\_*                                                    66    M5    x 129.516 to 156.780
+South  ahb\_*, core_clk, fabric_clk, test_clk, core_rst_n,      125   M5    x 114.540 to 156.780
        test_mode, scan_en, scan_in, scan_out
-====== ======================================================== ===== ===== ===================== =====================
+====== ======================================================== ===== ===== ====================
 
-The clock, reset and test pins lie in the south span. Their positions are
-given below, as x of the pin centre on the south edge.
+The clock, reset and test pins lie in the south span. Their positions in
+rc-4's abstract are given below, as x of the pin centre on the south edge.
 
-=========== ================ ==============
-Pin         route-11 x (um)  rc-3 x (um)
-=========== ================ ==============
-core_rst_n  140.940          147.468
-test_mode   146.796          133.740
-test_clk    146.892          126.732
-scan_en     148.236          117.708
-fabric_clk  148.332          148.524
-core_clk    148.428          128.268
-ahb_hresetn 152.460          152.460
-=========== ================ ==============
+=========== ==============
+Pin         rc-4 x (um)
+=========== ==============
+core_rst_n  147.468
+test_mode   133.740
+test_clk    126.732
+scan_en     117.708
+fabric_clk  148.524
+core_clk    128.268
+ahb_hresetn 152.460
+=========== ==============
 
 Four outputs are constant 0 at ``SLOTS`` = 32 (tx0_slot[5], tx0_slot[6],
 tx1_slot[5] and tx1_slot[6]), because the slot field keeps the width of the
@@ -159,14 +171,14 @@ clock while test_mode is 1. The fabric-domain registers have their own
 multiplexer (u_test.u_fabric_mux), which passes fabric_clk or shift_clk1.
 The clocks are listed below with the mean arrival at their registers
 measured from the clock pin, which the block's trees add and which the chip
-must allow for. The arrivals are the sign-off's figures for rc-3.
+must allow for. The arrivals are the sign-off's figures for rc-4.
 
 =========== ============================ ======= =============================== ================
 Clock       Source                       Period  Reaches the registers through   Mean arrival
                                                                                  SS / TT / FF (ns)
 =========== ============================ ======= =============================== ================
-core_clk    Pin                          1.0 ns  the four group multiplexers     0.652 / 0.479 /
-                                                                                 0.381
+core_clk    Pin                          1.0 ns  the four group multiplexers     0.653 / 0.480 /
+                                                                                 0.382
 fabric_clk  Pin, asynchronous to         2.0 ns  u_test.u_fabric_mux             0.171 / 0.123 /
             core_clk                                                             0.096
 test_clk    Pin, the tester clock        2.5 ns  directly, to the four divider   0.084 / 0.060 /
@@ -177,8 +189,8 @@ shift_clk0  test_clk / 4, generated at   10 ns   u_test.g_group[0].u_core_mux   
             rising at 0 ns
 shift_clk1  as above, group 1, rising    10 ns   u_test.g_group[1].u_core_mux    0.742 / 0.528 /
             at 2.5 ns                            and u_test.u_fabric_mux         0.406
-shift_clk2  as above, group 2, rising    10 ns   u_test.g_group[2].u_core_mux    0.758 / 0.544 /
-            at 5.0 ns                                                            0.423
+shift_clk2  as above, group 2, rising    10 ns   u_test.g_group[2].u_core_mux    0.762 / 0.547 /
+            at 5.0 ns                                                            0.426
 shift_clk3  as above, group 3, rising    10 ns   u_test.g_group[3].u_core_mux    0.778 / 0.552 /
             at 7.5 ns                                                            0.425
 =========== ============================ ======= =============================== ================
@@ -227,15 +239,13 @@ Every flip-flop is a scan flip-flop (SDFHx1, inverted output only) except the
 four shift clock divider registers and the four scan-enable registers. The
 16 chains are stitched by location and ordered by clock leaf. Chain k of
 group g runs from scan_in[4g+k] to scan_out[4g+k] and holds only registers
-of group g. The chains of rc-3's final database are summarized below, with
-the cell counts of the project's chain check on that database. The stored
-value inverts at every stage, so a chain with an odd number of cells inverts
-from scan_in to scan_out, as the last column gives. The scan description
-that ``make handoff`` traced from the database of eco-5 (sign-off of route-22
-after its ECO stage, not a clean build), whose chains have the same lengths,
-gives the same inversion for every chain. The full description, with every
-cell in order and its inversion on load and unload, is the view
-wetherby_scan_chains.txt, written for rc-3.
+of group g. The chains of rc-4's final database are summarized below, from
+the scan description that ``make handoff`` traced from that database. The
+stored value inverts at every stage, so a chain with an odd number of cells
+inverts from scan_in to scan_out, as the last column gives. The project's
+chain check on the same database counts the same lengths. The full
+description, with every cell in order and its inversion on load and
+unload, is the view wetherby_scan_chains.txt, written for rc-4.
 
 ===== ===== =========== ===== ============
 Chain Group Clock       Cells Inverted
@@ -258,10 +268,10 @@ Chain Group Clock       Cells Inverted
 15    3     shift_clk3  1,081 yes
 ===== ===== =========== ===== ============
 
-At rc-3 the chains hold 17,305 cells and differ by at most 5 cells (0.46%).
+At rc-4 the chains hold 17,305 cells and differ by at most 5 cells (0.46%).
 A load takes 1,085 shift cycles, 10.85 us at 100 MHz. Route-11's chains
 were shorter (1,075 to 1,079 cells), so the cell order and inversion of its
-issued description do not hold for rc-3. The SRAM macros are not scanned,
+issued description do not hold for rc-4. The SRAM macros are not scanned,
 and the 71 clock gates take the scan enable of their group as test enable,
 so every gated register shifts.
 
@@ -286,7 +296,7 @@ which the testbench's scan-fill run follows.
 #. Apply a group's scan_in bits after the group's rising edge and settled
    within 2.0 ns of it. A group's scan_out bits change after its rising edge
    and are valid from 8.0 ns after it until the next one.
-#. Shift for as many cycles as the longest chain has cells (1,085 at rc-3)
+#. Shift for as many cycles as the longest chain has cells (1,085 at rc-4)
    to load or unload.
 #. For capture, set scan_en low one shift cycle ahead as in step 4. The
    groups capture on their own edges, 2.5 ns apart. A path to the next
@@ -309,12 +319,12 @@ The block has one supply pair, VDD and VSS, with no second domain. Its grid
 runs from the M1 and M2 rails to straps on M9, and its supply pins are the
 M9 straps, which run north to south over the core. Supply enters from bumps
 on a 50 um pitch over the block, alternating VDD and VSS in a checkerboard,
-and each bump feeds the M9 straps under its pad. In rc-3's final layout the
+and each bump feeds the M9 straps under its pad. In rc-4's abstract the
 pins are 52 VDD and 53 VSS straps, 1.6 um wide, running from y = 2.151 to
 239.499 um. VDD and VSS alternate 2.7 um apart, so that each net repeats
-every 5.4 um. Route-11's abstract, the last one issued, holds the grid of
-that time, with 26 VDD and 27 VSS straps at twice that pitch. The sign-off
-of rc-3 fed its drop analysis at 410 VDD and 420 VSS points. These are the
+every 5.4 um. Route-11's abstract, issued earlier, holds the grid of that
+time, with 26 VDD and 27 VSS straps at twice that pitch. The sign-off of
+rc-4 fed its drop analysis at 410 VDD and 420 VSS points. These are the
 1.6 um squares on the straps of each net under the 16 um pads of 15 VDD and
 15 VSS bumps, which ``make bumps`` placed from the present floorplan.
 
@@ -325,18 +335,18 @@ takes the whole budget and none is left for a chip grid between the bumps and
 the block. If the chip places any grid or redistribution layer between them,
 its drop must be taken out of the block's 2.4%, since the drops add. The
 analysis uses the typical supply of 0.7 V, at which 2.4% is 16.8 mV. The
-figures of the rc-3 sign-off are listed below.
+figures of the rc-4 sign-off are listed below.
 
 =================== ==== ======== ========= ======== =============================
 Workload            Rail Drop (%) Drop (mV) Power    Worst point (x, y in um)
 =================== ==== ======== ========= ======== =============================
-Functional (peak)   VDD  1.84     12.9      122.5 mW (57.483, 146.07)
-Functional (peak)   VSS  2.34     16.4      122.5 mW (76.680, 170.10)
-Scan shift          VDD  0.44     3.1       43.7 mW  (95.858, 128.64)
-Scan shift          VSS  0.44     3.1       43.7 mW  (194.589, 125.82)
+Functional (peak)   VDD  1.84     12.9      122.6 mW (57.483, 146.07)
+Functional (peak)   VSS  2.34     16.4      122.6 mW (76.680, 170.10)
+Scan shift          VDD  0.44     3.1       43.8 mW  (95.858, 128.64)
+Scan shift          VSS  0.44     3.1       43.8 mW  (194.589, 125.82)
 =================== ==== ======== ========= ======== =============================
 
-Both workloads pass at rc-3. The functional drop on VSS is 0.4 mV short of
+Both workloads pass at rc-4. The functional drop on VSS is 0.4 mV short of
 the 2.4% share, and at 1.25 times the workload power it corresponds to
 2.92%, against 3%. The drops are estimates, because the macro power rests
 on the model of section 8. The current limits of the grid are not checked,
@@ -359,10 +369,10 @@ Macro clock-to-output                   218 ps, 240 ps with  Typical-only Libert
                                         the 10% derate       10% in every corner
 Power for IR drop, each macro           3.0 mW (256x256),    The requirement, with all 12 macros
                                         1.0 mW (256x64)      active, 28 mW in all
-Macro power, functional workload        63.8 mW              Sign-off power at rc-3, from the
+Macro power, functional workload        63.8 mW              Sign-off power at rc-4, from the
                                                              Liberty view and the figures above
 Macro power, scan-shift workload        33.0 mW              As above
-Timing of paths that start or end at    As reported          Sign-off timing at rc-3, from
+Timing of paths that start or end at    As reported          Sign-off timing at rc-4, from
 a macro                                                      the typical-only view
 ======================================= ==================== ====================================
 
@@ -435,18 +445,18 @@ pins with no arcs, where the abstract has them as supply pins.
 write_timing_model leaves out the timing derates and the clock uncertainty,
 so the models are nominal at their corner. ``make handoff`` times every
 input of the block flat under the same terms, from a zero delay at the pin,
-and compares its setup and hold with the model. For rc-3 all 1,480 input
-constraints agree within 0.001 ps at SS and at FF, as they did for
-route-11. The chip must
-therefore add the 5% OCV derates and its own uncertainty at the block's
-pins, or time the block flat from the netlist and the SPEF. The output arcs
-are not compared.
+and compares its setup and hold with the model. For rc-4 it timed 741
+inputs flat at each corner, and all 1,480 input constraints agree within
+0.001 ps at SS and at FF. The chip must therefore add the 5% OCV derates
+and its own uncertainty at the block's pins, or time the block flat from
+the netlist and the SPEF. The output arcs are not compared.
 
-For rc-3, ``make handoff`` wrote every view, read the abstract and both
-models back and wrote its manifest; these views replace route-11's. For
-eco-5 it did not complete.
+For rc-4, ``make handoff`` wrote every view from the base-trim database,
+read the abstract and both models back (2,048 pins in each) and wrote its
+manifest, which names run rc-4 and commit 6e954ad with a clean checkout.
+These views replace those issued for route-11.
 
-The final-netlist simulation of rc-3 gives the figures below. They are
+The final-netlist simulation of rc-4 gives the figures below. They are
 read from the sign-off's gatesim runs (four seeds a run, 48 logs) and from
 its testbench runs on the RTL. The last column counts the final-netlist
 logs that print the figure.
@@ -463,40 +473,26 @@ Receive beats per 1,000 cycles, fanout 4   at least 500  500         500        
 11 Open items
 =============
 
-Every item below stands in the sign-off's pending list, with the figure of
-the run named in its row.
+No check of rc-4 fails, and the sign-off's pending list holds a single
+row, rx-port-register, listed below.
 
 ================================ ===============================================================
 Item                             Figure
 ================================ ===============================================================
-Setup and hold                   rc-3: output setup at SS -21.7 ps on 30 of 1,296 outputs
-                                 (worst tx1_tdata[443]), register setup met (+0.5 ps); hold
-                                 -4.4 ps at FF on one endpoint in every mode, the scan input
-                                 of u_receive.input_check_q[25].
-Slew                             rc-3: 8 pins over the 320 ps limit at SS, worst 348.5 ps at
-                                 hold22823/Y.
-Clock port skew and slew         rc-3: port registers up to 60.2 ps from the mean clock
-                                 arrival at SS (64 of 3,187 over 50 ps) and 50.9 ps at TT (6);
-                                 clock pins up to 115.1 ps of slew at TT (11 over 60 ps).
-Functional skew                  Every core_clk register within 50 ps of the mean
-                                 (specification, section 8.2). rc-3's own check: 63.8 ps at
-                                 SS (439 of 17,205 over) and 47.7 ps at FF (pass).
 rx_tready path                   rx_tvalid and rx_tlast reach the rx_tready register through one
                                  gate level.
 ================================ ===============================================================
 
-The routing, DRC and LVS checks of rc-3 fail only because their pending
-rows, written for eco-5, no longer match a failure, and those rows have
-since been removed. At rc-3 the router reports no violation, the deck no
-judged marker and LVS no short or open, so the ECO stage now completes with
-a clean route.
-
-Some checks have not run on rc-3 or run only in part. The DRC deck ran on
-145 of the die's 725 windows. LVS traced the GDS's metal and vias to the
-cells' pins without device extraction, because the kit has no LVS deck. The
-equivalence checks compared the design only with scan_en and test_mode at 0,
-and 304 of the 55,972 compare points of the RTL check rest on 20,000 random
-cycles rather than a proof. No views have been issued for rc-3 (section 10).
-The output arcs of the Liberty models have not been compared with flat
-timing, and the abstract has not been read by a chip-level router. No
+Some checks of rc-4 ran only in part. The DRC deck ran on 145 of the die's
+725 windows, and 106,039 markers in 16 rules that stock blocks also break
+were not judged. LVS traced the GDS's metal and vias to the cells' pins
+without device extraction, because the kit has no LVS deck. The
+equivalence checks compared the design only with scan_en and test_mode at
+0, and 304 of the 55,972 compare points of the RTL check rest on 20,000
+random cycles rather than a proof. The mutation check caught 29 of 30
+mutants, and the survivor holds at 0 the test enable of one clock gate
+(pin SE of u_slots.g_slot[27].u_field_gate.u_cell). Power leaves out
+glitches, because the activity comes from a simulation without cell
+delays. The output arcs of the Liberty models have not been compared with
+flat timing, and the abstract has not been read by a chip-level router. No
 chip-level timing or IR analysis has been run with these views.
