@@ -25,6 +25,15 @@ both workload variants on that database, and ``make handoff`` wrote the
 views of section 10 from it after the sign-off. Pin positions of section 2
 are read from rc-4's abstract.
 
+Run rc-5, ``make signoff`` on a build folder that was empty when it began,
+in a new clean clone of the same commit, rebuilt every stage from the
+committed files. Each flow variant's final database equals rc-4's file for
+file (SHA-1), the signed-off base-trim database included, and its GDS holds
+the same layout. Its sign-off ended SIGNOFF PASS with
+the same figures, and the views that its ``make handoff`` wrote equal
+rc-4's but for the run's name, dates and the GDS's time stamps (section 10).
+The figures of this document, given as rc-4's, are also rc-5's.
+
 The sign-off command printed the verdict below for the functional
 workload.
 
@@ -455,6 +464,12 @@ For rc-4, ``make handoff`` wrote every view from the base-trim database,
 read the abstract and both models back (2,048 pins in each) and wrote its
 manifest, which names run rc-4 and commit 6e954ad with a clean checkout.
 These views replace those issued for route-11.
+rc-5's ``make handoff``, on its own clean build of the same commit, wrote
+the same views: 30 of the manifest's 37 files are equal to rc-4's, and the
+other seven differ only in the run's name and date, the database's path in
+the scan chain description, the ``*DATE`` line of the SPEF files and the
+GDS's time stamps (same layout by KLayout's comparison). Its manifest names
+run rc-5.
 
 The final-netlist simulation of rc-4 gives the figures below. They are
 read from the sign-off's gatesim runs (four seeds a run, 48 logs) and from

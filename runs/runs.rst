@@ -566,6 +566,26 @@ column gives the router's remaining violations and the deck's markers.
      - +5.3 FF
      - not read
      - 0 router, 0 judged deck markers
+   * - rc-5
+     - release commit (6e954ad), new clean clone, build folder empty at the start (continued once by content stamps after a session end in detailed routing)
+     - ``make signoff HANDOFF_RUN=rc-5``: every stage rebuilt; every variant's 6_final.odb equal to rc-4's (SHA-1), GDS same layout; SIGNOFF PASS, 29 passed, figures equal to rc-4's; scan-shift power and IR pass; own checks pass; views written (manifest names rc-5)
+     - 94,099
+     - 14,183.6, 582.5 in hold cells (4.11%)
+     - +5.4 (SS, sign-off)
+     - 0.0
+     - +5.3 FF (sign-off)
+     - 0 (its own global route, file equal to rc-2's)
+     - 0 router, 0 judged deck markers, LVS clean (sign-off)
+   * - rc-5 release
+     - release commit, rc-5's checkout and database
+     - ``signoff run --release -j 4``: SIGNOFF PASS with the release bars, 29 passed, nothing not run; figures equal to rc-4 release's
+     - 94,099
+     - 14,183.6
+     - +5.4 (SS)
+     - 0.0
+     - +5.3 FF
+     - not read
+     - 0 router, 0 judged deck markers
 
 2 Records
 =========
@@ -595,3 +615,4 @@ The records of the runs that decided something follow.
 .. include:: hold-eco.rst
 .. include:: eco-trim.rst
 .. include:: rc-4.rst
+.. include:: rc-5.rst

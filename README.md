@@ -36,13 +36,22 @@ after the run with `HANDOFF_RUN=rc-4`, so that their manifest names the run;
 rc-4's build folder is the clone's own. Its stages up to the ECO stage's
 repair step were built there for rc-3 from commits whose inputs to those
 stages the release commit leaves unchanged, and `make` reused them by their
-content stamps; the trim step ran there at the release commit's content
-(run trim-4), and the sign-off, own checks and hand-off views at the release
-commit. A `make signoff` from an empty build folder takes about 8 hours on 8
-threads, longer than one working session, and has not yet completed at the
-release commit: run rc-5, started on an empty build folder of a clean clone
-of the release commit, is in progress and is meant to give the same final
-database.
+content stamps. Run rc-5 then built release 1.0 from one clean build:
+`make signoff HANDOFF_RUN=rc-5` on a build folder that was empty when it
+began, in a new clean clone of the release commit. It ran every stage from
+committed files, over two working sessions (the first ended during detailed
+routing, and the same command on the same folder went on from the
+global-route database), and every flow variant's final database equals
+rc-4's file for file (SHA-1), the signed-off base-trim database
+7e3dbf4b... included; its GDS holds the same layout. Its sign-off ended
+**SIGNOFF PASS** (29 passed, the same five not applicable) with every figure
+equal to rc-4's but the bench's simulation time, the scan-shift variant's
+power and IR checks passed, every own check passed with rc-4's figures, and
+`make handoff` wrote the views, whose manifest names rc-5. `signoff run
+signoff/wetherby.toml --release` on rc-5's checkout and database ended
+**SIGNOFF PASS** with the release bars. The figures below, given as rc-4's,
+are also rc-5's.
+Record: [runs/rc-5.rst](runs/rc-5.rst).
 
 One item stays open, as a row of the project's own in `signoff/pending`
 that no sign-off check reads: rx_tvalid and rx_tlast reach the rx_tready
@@ -59,11 +68,13 @@ registers moved to a leaf of their tree, the launch clock of the one
 register that drives the failing outputs taken one buffer up, drivers of
 slow nets swapped, setup and hold repaired at 10 ps margins (runs/eco-trim.rst).
 
-A whole `make signoff` takes about eight hours on 8 threads (rc-2 and rc-3:
-synthesis to global route about 73 minutes, detailed routing 42, the ECO
-stage about 3 hours with its extractions, then the trim step 1 h 33 min at
-trim-4, the sign-off 43 minutes at rc-4, then the scan-shift variant, the own
-checks and the hand-off views).
+A whole `make signoff` from an empty build folder takes about 6 hours on 8
+threads (rc-5: synthesis to global route 70 minutes, detailed routing 34,
+the ECO stage's clock step 36, repair step 81 and trim step 49, with about 6
+minutes of report and GDS after each, the sign-off 37 minutes, the
+scan-shift variant 11.5, the own checks 6 and the hand-off views 11). Runs
+on a busy machine took longer (rc-2 and rc-3: detailed routing 42 minutes,
+the ECO stage about 3 hours).
 
 The frozen RTL measures 11,481 um² of standard cells after synthesis at
 freeze (12,737 um² once every flip-flop is a scan flop) and 25,153 um² of
