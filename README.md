@@ -192,8 +192,9 @@ yet:
 - The margins at rc-4 are small: setup +5.4 ps at SS, hold +5.3 ps at FF,
   the worst data slew 299.8 ps against 320 ps (the D pin of
   u_test.g_group[3].scan_enable_q) and the worst clock pin slew 55.3 ps
-  against 60 ps. The trim step has run whole once (trim-4), on rc-3's
-  repair-step result; a change upstream of it gives it another database,
+  against 60 ps. The trim step has run whole on one source database only,
+  rc-3's repair-step result (trim-4, and again in rc-5 on the same
+  database rebuilt, with the same result); a change upstream of it gives it another database,
   and whether it closes that one is not known.
 - The trim step places a lone far register beside a leaf of its tree, which
   lengthens the register's data nets (three registers in trim-4); their
