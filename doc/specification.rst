@@ -1281,15 +1281,16 @@ the testbench runs.
    * - test=workload
      - Fanout two, full-rate random payload, random lengths from one beat to
        the slot size, both transmit ports ready, prompt acknowledges two per
-       event beat. Gives the throughput and latency figures and the activity
-       for power.
+       event beat. Gives the throughput and latency figures, and the activity
+       for power between the times of its measured window.
      - Not yet run
    * - test=fanouts
-     - Throughput at fanouts 1, 2, 3, 4 and 8 with lengths 1, 5 and random.
+     - Throughput at fanouts 1, 2, 4 and 8 with lengths 1, 5 and random, and
+       at fanout 4 with random lengths of one to three beats.
      - Not yet run
    * - test=odd_fanout
-     - Fanout 3 with chunks alternating 4 and 3 beats, and odd fanouts with
-       mixed lengths.
+     - Fanout 3 with chunks alternating 4 and 3 beats, fanout 3 with random
+       lengths of one to three beats, and odd fanouts with mixed lengths.
      - Not yet run
    * - test=one_beat
      - One-beat chunks at full rate at fanouts 2 and 8.
@@ -1300,14 +1301,18 @@ the testbench runs.
    * - test=events
      - NACK and replay, every kind of stale event, two events on one slot and
        child in each order, an acknowledge in the cycle a replay starts, slot
-       reuse with a stale duplicate acknowledge.
+       reuse with a stale duplicate acknowledge, a replay ahead of waiting
+       first copies at each start bank relative to a held port's stream.
      - Not yet run
    * - test=errors
      - Every framing row of the error table, no free slot, empty-mask chunks
-       followed by a chunk with a receive pause.
+       followed by a chunk with a receive pause, the bad mark and a dropped
+       acknowledge in a receive pause after the first beat beyond the length
+       or the slot.
      - Not yet run
    * - test=ecc
-     - Single and double errors at the receive port and through INJECT,
+     - Single and double errors at the receive port and through INJECT in
+       every lane, uncorrectable lanes sent with their stored check bits,
        counters, slot freed, a one-beat chunk with a double error followed at
        once by a good chunk in the same slot.
      - Not yet run
@@ -1329,8 +1334,10 @@ the testbench runs.
 
 The workload run prints ``FIGURE rx_beats_per_kcycle N``, with N the floor of
 1000 × beats / cycles over at least 4,000 steady-state cycles, which must be
-1000. Every run that measures latency prints
-``FIGURE first_beat_latency_cycles N``, which must be at most 12.
+1000, and the simulation times in ns at the start and end of that window as
+``FIGURE workload_start_ns`` and ``FIGURE workload_end_ns``. Every run that
+measures latency prints ``FIGURE first_beat_latency_cycles N``, which must be
+at most 12.
 
 At fanouts of two and more the transmit ports are the bottleneck, and a count
 of receive beats over a window also moves with the lengths of the chunks held
@@ -1339,7 +1346,9 @@ transmit ports ready and count the first-copy beats sent on both ports over a
 steady-state window, which must be at least twice the cycle count less one
 slot size (B). At fanout one the receive beats must be at least the cycle
 count less B. These cases use windows of 400 to 1,500 cycles each, so that all
-runs together stay within the bench's time budget.
+runs together stay within the bench's time budget. The cases with random
+lengths of one to three beats at fanouts three and four use 8,000 cycles after
+1,000 cycles of warm-up, because their loss is a few beats in a window.
 
 At fanouts three and four with random lengths the throughput is a sign-off
 goal. Run odd_fanout (fanout three) and run fanouts (fanout four) send chunks
@@ -1351,6 +1360,11 @@ rx_beats_per_kcycle_fanout3 N`` and ``FIGURE rx_beats_per_kcycle_fanout4 N``,
 with N the beats divided by the fanout, per 1,000 cycles and rounded to the
 nearest integer. N must be at least 666 at fanout three and at least 500 at
 fanout four.
+
+The testbench reads the slot count from CONFIG and checks it against its own
+parameter ``SLOTS``, 32 by default. ``make bench-slots`` builds it with
+``SLOTS`` of 64 and 128, passed to the design, and runs workload, fanouts,
+odd_fanout and one_beat at each.
 
 14.2 Model checking
 -------------------

@@ -123,6 +123,54 @@ bench-seeds: $(BENCH_BINARY)
 	test $$failed -eq 0
 
 # ------------------------------------------------------------------------------
+# Throughput runs at the other slot counts
+# ------------------------------------------------------------------------------
+
+# Not one of the design's runs and not in CI. Each slot count is built in its
+# own folder, with the testbench parameter SLOTS passed on to the design, and
+# each run is judged as the bench target judges it. SLOTS_SEED=N adds +seed=N.
+# The define lets the testbench pass the parameter, which the final netlist
+# used by the sign-off's gate-level runs does not have.
+SLOTS_COUNTS := 64 128
+SLOTS_RUNS   := test=odd_fanout test=fanouts test=one_beat test=workload
+SLOTS_SEED   ?=
+
+$(BUILD)/bench-slots%/obj/wetherby_tb: design.json $(BENCH_RTL) $(BENCH_FILES) $(BENCH_MODELS)
+	@test -n "$(strip $(BENCH_CELLS))" || { echo "bench-slots: no kit cell models under FLOW_HOME"; exit 1; }
+	mkdir -p $(@D)
+	verilator --binary --timing -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+	  --timescale 1ns/1ps --top-module $(BENCH_TOP) -GSLOTS=$* +define+BENCH_SLOTS_PARAMETER --Mdir $(@D) -o wetherby_tb \
+	  $(addprefix -v ,$(BENCH_CELLS)) $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) \
+	  > $(BUILD)/bench-slots$*/build.log 2>&1 || { tail -40 $(BUILD)/bench-slots$*/build.log; exit 1; }
+
+bench-slots: $(foreach n,$(SLOTS_COUNTS),$(BUILD)/bench-slots$(n)/obj/wetherby_tb)
+	@failed=0; \
+	seed=$(if $(SLOTS_SEED),seed=$(SLOTS_SEED)); \
+	for slots in $(SLOTS_COUNTS); do \
+	  for run in $(SLOTS_RUNS); do \
+	    name=$$run$${seed:+,$$seed}; \
+	    log=$(BUILD)/bench-slots$$slots/$$name.log; \
+	    start=$$(date +%s%N); \
+	    timeout 300 $(BUILD)/bench-slots$$slots/obj/wetherby_tb +$$run $${seed:++$$seed} \
+	      +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	    code=$$?; \
+	    milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	    last=$$(grep -v '^- ' $$log | tail -n 1); \
+	    if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] \
+	       && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $$log; then \
+	      verdict=PASS; \
+	    else \
+	      verdict=FAIL; failed=$$(( failed + 1 )); \
+	      grep -m 5 -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $$log; \
+	    fi; \
+	    printf '%-36s %s %6d ms\n' "slots=$$slots,$$name" "$$verdict" "$$milliseconds"; \
+	    grep -h '^FIGURE' $$log | sed 's/^/    /'; \
+	  done; \
+	done; \
+	echo "bench-slots: $$failed failed"; \
+	test $$failed -eq 0
+
+# ------------------------------------------------------------------------------
 # Four-state reset simulation
 # ------------------------------------------------------------------------------
 
@@ -145,4 +193,4 @@ bench-four-state-negative: $(FOUR_STATE_IMAGE)
 	vvp -n $(FOUR_STATE_IMAGE) +skip_reset > $(FOUR_STATE_DIR)/no_reset.log 2>&1; cat $(FOUR_STATE_DIR)/no_reset.log
 	grep -q 'BENCH FAIL.*after reset' $(FOUR_STATE_DIR)/no_reset.log
 
-.PHONY: bench bench-scan-fill bench-seeds bench-four-state bench-four-state-negative
+.PHONY: bench bench-scan-fill bench-seeds bench-slots bench-four-state bench-four-state-negative

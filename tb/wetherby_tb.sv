@@ -2,7 +2,9 @@
 // wetherby_tb.sv    Self-checking top-level testbench of Wetherby-RFE
 // ============================================================================
 
-module wetherby_tb;
+module wetherby_tb #(
+  parameter int SLOTS = 32
+);
 
   import wetherby_tb_pkg::*;
 
@@ -149,7 +151,16 @@ module wetherby_tb;
   // One slave on the bus, so its own HREADYOUT is the bus HREADY
   assign ahb_hready = ahb_hreadyout;
 
+  // The final netlist has no parameters, so SLOTS is passed to the design
+  // only in builds that define BENCH_SLOTS_PARAMETER (make bench-slots). A
+  // build with SLOTS alone fails on the CONFIG check.
+`ifdef BENCH_SLOTS_PARAMETER
+  wetherby #(
+    .SLOTS (SLOTS)
+  ) dut (
+`else
   wetherby dut (
+`endif
     .core_clk           (core_clk),
     .core_rst_n         (core_rst_n),
     .fabric_clk         (fabric_clk),
@@ -223,8 +234,8 @@ module wetherby_tb;
   int          test_index = 0;
 
   // Engine size from CONFIG
-  int          slots = 64;
-  int          slot_beats = 16;
+  int          slots = SLOTS;
+  int          slot_beats = 1024 / SLOTS;
 
   // Software view of the core registers
   logic [7:0]  tree_mask [16];
@@ -325,6 +336,10 @@ module wetherby_tb;
   longint      count_eg_uncorrectable = 0;
   longint      count_bad_chunks = 0;
 
+  // Measured throughput window
+  realtime     window_start_time = 0.0;
+  realtime     window_end_time = 0.0;
+
   // AHB master: callers queue jobs for one master process
   ahb_job_c      ahb_jobs [$];
   ahb_transfer_t ahb_current [$];
@@ -401,6 +416,7 @@ module wetherby_tb;
         length       = length_list[length_index % length_list.size()];
         length_index = length_index + 1;
       end
+      3: length = $urandom_range(fixed_length, 1);
       default: length = $urandom_range(slot_beats, 1);
     endcase
     return length;
@@ -1031,6 +1047,12 @@ module wetherby_tb;
               fail($sformatf("tx%0d beat %0d lane %0d of %s: check bits %02h do not match the data", p, k, lane,
                              c.name(), beat.tcheck[8*lane +: 8]));
             end
+          end else if (beat.tdata[64*lane +: 64] != c.stored_data[k][64*lane +: 64]
+                       || beat.tcheck[8*lane +: 8] != c.stored_check[k][8*lane +: 8]) begin
+            fail($sformatf("tx%0d beat %0d uncorrectable lane %0d of %s: sent as %016h check %02h (outcome %0d), stored as %016h check %02h",
+                           p, k, lane, c.name(), beat.tdata[64*lane +: 64], beat.tcheck[8*lane +: 8],
+                           lane_outcome(beat.tdata[64*lane +: 64], beat.tcheck[8*lane +: 8]),
+                           c.stored_data[k][64*lane +: 64], c.stored_check[k][8*lane +: 8]));
           end
         end
         terror = c.terror_expected(k);
@@ -1788,7 +1810,8 @@ module wetherby_tb;
   // every cycle must take a receive beat. Above two the slot table is full,
   // and with mixed lengths the beats it holds drift by many chunks, so the
   // ports are judged instead: the first-copy beats sent must reach twice the
-  // cycles less one slot, which is F times the receive rate.
+  // cycles less one slot, which is F times the receive rate. The window's
+  // times are kept for the workload run's power figures.
   task automatic measure_throughput(input int fanout, input string label, input int warmup, input int window,
                                     input bit print_figure);
     longint start_beats;
@@ -1815,10 +1838,12 @@ module wetherby_tb;
       end
       wait_cycles(100);
     end
-    start_beats = rx_beats_total;
-    start_work  = first_copy_beats_total;
-    start_cycle = cycle;
+    start_beats       = rx_beats_total;
+    start_work        = first_copy_beats_total;
+    start_cycle       = cycle;
+    window_start_time = $realtime;
     wait_cycles(window);
+    window_end_time      = $realtime;
     beats                = rx_beats_total - start_beats;
     work                 = first_copy_beats_total - start_work;
     cycles               = cycle - start_cycle;
@@ -1929,11 +1954,11 @@ module wetherby_tb;
     read_register(ADDRESS_CONFIG, value);
     slots      = int'(value[7:0]);
     slot_beats = int'(value[15:8]);
-    if (!(slots == 32 || slots == 64 || slots == 128) || slot_beats * slots != 1024 || value[19:16] != 0
-        || value[23:20] != 2 || value[31:24] != 0) begin
-      fail($sformatf("CONFIG reads 0x%08h", value));
-      slots      = 64;
-      slot_beats = 16;
+    if (slots != SLOTS || slot_beats * slots != 1024 || value[19:16] != 0 || value[23:20] != 2
+        || value[31:24] != 0) begin
+      fail($sformatf("CONFIG reads 0x%08h, the testbench was built for %0d slots", value, SLOTS));
+      slots      = SLOTS;
+      slot_beats = 1024 / SLOTS;
     end
     expect_register(ADDRESS_STATUS, 32'd0, "STATUS out of reset");
     expect_register(ADDRESS_CONTROL, 32'd0, "CONTROL after reset");
@@ -1991,13 +2016,17 @@ module wetherby_tb;
     configure_generator(trees, 1, 0);
     generate_enable = 1;
     measure_throughput(2, "workload random 1..slot", 400, 4200, 1);
+
+    // Power window: the measured full-rate stretch, without warm-up or drain
+    $display("FIGURE workload_start_ns %0d", $rtoi(window_start_time));
+    $display("FIGURE workload_end_ns %0d", $rtoi(window_end_time));
     drain();
     check_counters("workload");
   endtask
 
   // Throughput at each fanout and length
   task automatic fanout_phase(input int fanout, input int mode, input int length, input int lengths [$],
-                              input int window, input string label);
+                              input int window, input string label, input int warmup = 100);
     int trees [$];
     drain(8000);
     for (int t = 1; t <= 4; t++) begin
@@ -2008,7 +2037,7 @@ module wetherby_tb;
     length_list = lengths;
     configure_generator(trees, mode, length);
     generate_enable = 1;
-    measure_throughput(fanout, label, 100, window, 0);
+    measure_throughput(fanout, label, warmup, window, 0);
     generate_enable = 0;
   endtask
 
@@ -2026,6 +2055,7 @@ module wetherby_tb;
     fanout_phase(4, 1, 0, none, 1000, "F=4 random lengths");
     fanout_phase(8, 0, 5, none, 600, "F=8 length 5");
     fanout_phase(8, 1, 0, none, 1000, "F=8 random lengths");
+    fanout_phase(4, 3, 3, none, 8000, "F=4 random lengths 1..3", 1000);
     port_rate_phase(4, "rx_beats_per_kcycle_fanout4");
     drain();
     check_counters("fanouts");
@@ -2041,6 +2071,7 @@ module wetherby_tb;
     fanout_phase(3, 1, 0, none, 1000, "F=3 random lengths");
     fanout_phase(5, 2, 0, alternate, 1000, "F=5 lengths 4,3 alternating");
     fanout_phase(7, 2, 0, alternate, 1000, "F=7 lengths 4,3 alternating");
+    fanout_phase(3, 3, 3, none, 8000, "F=3 random lengths 1..3", 1000);
     port_rate_phase(3, "rx_beats_per_kcycle_fanout3");
     drain();
     check_counters("odd_fanout");
@@ -2726,6 +2757,134 @@ module wetherby_tb;
     end
   endtask
 
+  // An owed replay ahead of first copies that wait. Chunk X (tree 1, child 0
+  // alone) has ended its copy when both ports are held. A chunk of tree 4 (no
+  // child) then moves the start bank of chunk Y (tree 2, child 1, a whole
+  // slot), and six chunks of tree 3 (every child) follow. One port holds Y's
+  // copy with its reads stopped by the credits, the other the first copy of
+  // tree 3, and X is NACKed. The sweep of the lengths of X and of the empty
+  // chunk puts X's start bank in each relation to the held stream of Y.
+  //
+  // Tree 3 chunks are longer than the credits, so the port that holds one
+  // has stopped before its last beat and is not ready, and its next
+  // register stays empty. After its tready rises it is ready again only
+  // once that copy's last read is granted, at least two cycles after the
+  // edge at which the replay's candidate has been registered (the NACK
+  // applies at the third edge, the replay's slot and child take an edge
+  // each, and the candidate one more). The replay must therefore be the
+  // second copy to start on that port.
+  localparam int REPLAY_AHEAD_BEATS = PORT_CREDITS + 2;
+  localparam int REPLAY_AHEAD_CHUNKS = 6;
+  localparam int REPLAY_AHEAD_LIMIT = 1;
+
+  task automatic replay_ahead_case(input int x_beats, input int empty_beats);
+    chunk_c x;
+    chunk_c y;
+    chunk_c empty;
+    chunk_c wide [$];
+    chunk_c c;
+    int     held_port;
+    int     ready_port;
+    int     place;
+    longint start;
+    string  label;
+    label = $sformatf("replay-ahead case (X %0d beats, empty chunk %0d beats)", x_beats, empty_beats);
+    x = plan_chunk(1, x_beats, x_beats, 1);
+    directed.push_back(x);
+    wait_for_chunk_done(x);
+    ready_permille[0] = 0;
+    ready_permille[1] = 0;
+    wait_cycles(2);
+
+    // Empty chunk, Y and the tree 3 chunks back to back
+    empty = plan_chunk(4, empty_beats, empty_beats, 0);
+    y     = plan_chunk(2, slot_beats, slot_beats, 0);
+    directed.push_back(empty);
+    directed.push_back(y);
+    for (int i = 0; i < REPLAY_AHEAD_CHUNKS; i++) begin
+      c = plan_chunk(3, REPLAY_AHEAD_BEATS, REPLAY_AHEAD_BEATS, 0);
+      directed.push_back(c);
+      wide.push_back(c);
+    end
+    wait_until_accepted(wide[REPLAY_AHEAD_CHUNKS - 1]);
+
+    // Y and a tree 3 copy wait at the two ports
+    held_port = -1;
+    start     = cycle;
+    while (held_port < 0 || !tx_seen[1 - held_port].tvalid) begin
+      @(posedge core_clk);
+      for (int p = 0; p < 2; p++) begin
+        if (tx_seen[p].tvalid && tx_seen[p].sequence_number == y.sequence_number) begin
+          held_port = p;
+        end
+      end
+      if (cycle - start > 200) begin
+        fail($sformatf("%s: Y and a tree 3 copy did not wait at the two ports", label));
+        break;
+      end
+    end
+    if (held_port >= 0) begin
+      ready_port = 1 - held_port;
+      wait_cycles(8);
+      send_events(x.event_word(EVENT_NACK, 0), 32'd0);
+      copy_log_chunk[ready_port].delete();
+      copy_log_child[ready_port].delete();
+      copy_log_enable = 1;
+      wait_cycles(4);
+      ready_permille[ready_port] = 1000;
+
+      // The replay leaves by the ready port, the other stays held
+      start = cycle;
+      while (x.owed[0] + x.maybe[0] + x.copies_active != 0) begin
+        @(posedge core_clk);
+        if (cycle - start > 2 * REPLAY_AHEAD_CHUNKS * 8 * REPLAY_AHEAD_BEATS) begin
+          fail($sformatf("%s: the replay of X did not end", label));
+          break;
+        end
+      end
+      place = -1;
+      foreach (copy_log_chunk[ready_port][i]) begin
+        if (copy_log_chunk[ready_port][i] == x && place < 0) begin
+          place = i;
+        end
+      end
+      if (place < 0) begin
+        fail($sformatf("%s: the replay of X did not start on tx%0d, which sent %0d copies while tx%0d held Y",
+                       label, ready_port, copy_log_chunk[ready_port].size(), held_port));
+      end else if (place > REPLAY_AHEAD_LIMIT) begin
+        fail($sformatf("%s: the replay of X started on tx%0d behind %0d first copies, at most %0d allowed, while tx%0d held Y",
+                       label, ready_port, place, REPLAY_AHEAD_LIMIT, held_port));
+      end else if (trace) begin
+        note($sformatf("%s: replay of X was copy %0d on tx%0d", label, place + 1, ready_port));
+      end
+      copy_log_enable = 0;
+    end
+
+    ready_permille[0] = 1000;
+    ready_permille[1] = 1000;
+    wait_for_chunk_done(y);
+    foreach (wide[i]) begin
+      wait_for_chunk_done(wide[i]);
+    end
+    acknowledge_all(x);
+    wait_events_sent();
+    drain(4000);
+  endtask
+
+  task automatic replay_ahead_sweep();
+    drain();
+    default_children();
+    write_tree(1, 8'h01);
+    write_tree(2, 8'h02);
+    write_tree(3, 8'hFF);
+    write_tree(4, 8'h00);
+    for (int x_beats = 1; x_beats <= 4; x_beats++) begin
+      for (int empty_beats = 1; empty_beats <= 4; empty_beats++) begin
+        replay_ahead_case(x_beats, empty_beats);
+      end
+    end
+  endtask
+
   // Stale and paired events, late acknowledges and slot reuse
   task automatic test_events();
     logic [7:0] masks [16];
@@ -3043,6 +3202,10 @@ module wetherby_tb;
     late_write_case();
     drain();
     check_counters("late write");
+
+    // Replays ahead of first copies, one port held
+    replay_ahead_sweep();
+    check_counters("replay ahead of first copies");
   endtask
 
   // Chunks that overrun their slot, one in each slot but the last, while
@@ -3068,6 +3231,68 @@ module wetherby_tb;
         fail($sformatf("overrun case: %s took slot %0d, expected %0d", held[i].name(), held[i].slot, i));
       end
     end
+  endtask
+
+  // A chunk with more beats than its length or its slot is bad from the first
+  // beat beyond either. The receive pauses after beat pause_beat, and in the pause
+  // BAD_CHUNKS must already count the chunk and an acknowledge from child 1
+  // must be dropped. Tree 1 has children 0 and 1.
+  localparam int EARLY_BAD_PAUSE = 150;
+  localparam int EARLY_BAD_READ  = 20;
+
+  task automatic early_bad_case(input int length, input int beats, input int pause_beat);
+    chunk_c      c;
+    logic [31:0] bad_before;
+    logic [31:0] applied_before;
+    logic [31:0] dropped_before;
+    logic [31:0] applied_now;
+    logic [31:0] dropped_now;
+    logic [31:0] value;
+    string       label;
+    read_register(ADDRESS_BAD_CHUNKS, bad_before);
+    read_register(ADDRESS_EV_APPLIED, applied_before);
+    read_register(ADDRESS_EV_DROPPED, dropped_before);
+    c = plan_chunk(1, beats, length, 1);
+    c.gap[pause_beat + 1] = EARLY_BAD_PAUSE;
+    label = $sformatf("length %0d with %0d beats", length, beats);
+    directed.push_back(c);
+    while (c.received <= pause_beat) begin
+      @(posedge core_clk);
+      if (c.accepted && cycle - c.accept_cycle > 4 * beats + 100) begin
+        fail($sformatf("%s: beat %0d was not taken", label, pause_beat));
+        return;
+      end
+    end
+    wait_cycles(EARLY_BAD_READ);
+
+    // The copies have started by now, which gives the slot and generation
+    if (c.slot < 0 && c.expect_slot >= 0 && c.expect_also == 0 && predicted_generation(c.expect_slot) >= 0) begin
+      reveal(c, c.expect_slot, predicted_generation(c.expect_slot));
+    end
+    if (c.slot < 0) begin
+      fail($sformatf("%s: the slot of %s was not known in the pause", label, c.name()));
+      return;
+    end
+
+    read_register(ADDRESS_BAD_CHUNKS, value);
+    if (value != bad_before + 1) begin
+      fail($sformatf("%s: BAD_CHUNKS read from %0d cycles after beat %0d rose by %0d, expected 1",
+                     label, EARLY_BAD_READ, pause_beat, value - bad_before));
+    end
+    raw_beats.push_back({32'd0, c.event_word(EVENT_ACK, 1)});
+    wait_events_sent();
+    wait_cycles(4);
+    read_register(ADDRESS_EV_APPLIED, applied_now);
+    read_register(ADDRESS_EV_DROPPED, dropped_now);
+    if (applied_now != applied_before || dropped_now != dropped_before + 1) begin
+      fail($sformatf("%s: an acknowledge for %s taken in the pause after beat %0d raised EV_APPLIED by %0d and EV_DROPPED by %0d, expected dropped",
+                     label, c.name(), pause_beat, applied_now - applied_before, dropped_now - dropped_before));
+    end
+    if (c.received != pause_beat + 1) begin
+      fail($sformatf("bench: %s resumed before the checks in its pause", label));
+    end
+    wait_for_chunk_done(c);
+    drain(4000);
   endtask
 
   // Every row of the error table that concerns framing, empty trees and full slots
@@ -3105,6 +3330,14 @@ module wetherby_tb;
       drain();
       check_counters($sformatf("framing pass %0d", pass));
     end
+
+    // Bad from the first beat beyond the length or the slot, seen in a pause
+    early_bad_case(9, 12, 9);
+    early_bad_case(0, 12, 9);
+    early_bad_case(3, slot_beats + 6, 9);
+    early_bad_case(slot_beats, slot_beats + 6, slot_beats);
+    early_bad_case(slot_beats + 8, slot_beats + 6, slot_beats);
+    check_counters("bad in a receive pause");
 
     // Overrun in every slot, with each copy handed out after the last beat
     overrun_every_slot();
@@ -3267,6 +3500,7 @@ module wetherby_tb;
     logic [7:0] masks [16];
     int         trees [$];
     int         position;
+    chunk_c     c;
     foreach (masks[t]) begin
       masks[t] = '0;
     end
@@ -3299,6 +3533,20 @@ module wetherby_tb;
     double_permille = 0;
     nack_permille   = 0;
     check_counters("ingress double-bit errors");
+
+    // Double errors in each lane of one-beat chunks, two data bits or a data
+    // bit and a check bit
+    for (int lane = 0; lane < 8; lane++) begin
+      c = plan_chunk(1, 1, 1, 0);
+      c.add_ingress_error(0, lane, 5, 40);
+      directed.push_back(c);
+      c = plan_chunk(1, 1, 1, 0);
+      c.add_ingress_error(0, lane, 5 + 7 * lane, 64 + lane);
+      directed.push_back(c);
+      wait_for_chunk_done(c);
+    end
+    drain();
+    check_counters("double error in each lane");
 
     // Stored-data errors through INJECT, in every lane, on a four-child tree
     // so that copies reach both ports

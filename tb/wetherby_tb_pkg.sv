@@ -250,6 +250,8 @@ package wetherby_tb_pkg;
     logic [511:0] clean [];
     logic [511:0] wire_data [];
     logic [63:0]  wire_check [];
+    logic [511:0] stored_data [];
+    logic [63:0]  stored_check [];
     logic [7:0]   skip_lanes [];
     int           ingress_corrected [];
     int           ingress_uncorrectable [];
@@ -297,6 +299,8 @@ package wetherby_tb_pkg;
       clean                = new[beat_count];
       wire_data            = new[beat_count];
       wire_check           = new[beat_count];
+      stored_data          = new[beat_count];
+      stored_check         = new[beat_count];
       skip_lanes           = new[beat_count];
       ingress_corrected    = new[beat_count];
       ingress_uncorrectable = new[beat_count];
@@ -307,6 +311,8 @@ package wetherby_tb_pkg;
         clean[k]                 = random_beat();
         wire_data[k]             = clean[k];
         wire_check[k]            = beat_check(clean[k]);
+        stored_data[k]           = clean[k];
+        stored_check[k]          = wire_check[k];
         skip_lanes[k]            = '0;
         ingress_corrected[k]     = 0;
         ingress_uncorrectable[k] = 0;
@@ -379,6 +385,8 @@ package wetherby_tb_pkg;
         ingress_uncorrectable[beat]++;
         egress_uncorrectable[beat]++;
         skip_lanes[beat][lane] = 1'b1;
+        stored_data[beat][64*lane +: 64] = data[64*lane +: 64];
+        stored_check[beat][8*lane +: 8]  = check[8*lane +: 8];
         bad_ingress = 1;
       end
     endfunction
@@ -400,6 +408,8 @@ package wetherby_tb_pkg;
           2: begin
             egress_uncorrectable[beat]++;
             skip_lanes[beat][lane] = 1'b1;
+            stored_data[beat][64*lane +: 64] = data[64*lane +: 64];
+            stored_check[beat][8*lane +: 8]  = check[8*lane +: 8];
             bad_egress = 1;
           end
           default: ;

@@ -229,6 +229,7 @@ placement picture).
 | `make handoff`, `make handoff-negative` | the views for chip integration from the signed-off database, and each of their checks on a bad input |
 | `make signoff-checks`, `make signoff-checks-negative` | the project's own checks on the final database, and each on a bad input |
 | `make bench-seeds`, `make bench-scan-fill` | every bench run at seeds 1 to 25; the scan-shift power workload |
+| `make bench-slots` | the throughput runs built at 64 and 128 slots (`SLOTS_SEED=N` for another seed) |
 | `make group-count` | flip-flops per shift group from a synthesized netlist |
 | `make bumps` | rewrites the IR-drop feed points from the floorplan |
 | `bash .ci/run` | the landing checks: sign-off's lock, design, bench, coverage and mutants, the model tests, the four-state run, the seed sweep and the flow through placement |
