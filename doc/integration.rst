@@ -13,7 +13,12 @@ Wetherby-RFE is delivered as one flat hardened block, ``wetherby``, in ASAP7
 at 1.0 GHz. It holds the relay multicast forwarding engine of Wetherby-RFE
 Specification, section 1, with 12 SRAM macros in four columns on the south
 edge of its core. The ports, formats and registers are those of Wetherby-RFE
-Interface Description, section 2, and are not repeated here.
+Interface Description, section 2, and are not repeated here. A chunk with more
+beats than its length or its slot is marked bad at the first beat beyond
+either. It is counted in BAD_CHUNKS then, and its events are dropped from then
+on.
+An uncorrectable lane leaves a transmit port with its check bits as stored, so
+that the receiver of the copy also decodes it as uncorrectable.
 
 The sign-off figures below come from run rc-4, ``make signoff`` in a clean
 clone at commit 6e954ad, on the final database of the flow variant

@@ -83,7 +83,9 @@ Port                Dir  Description
 txN_tvalid          out  Beat valid
 txN_tready          in   Beat accepted when txN_tvalid and txN_tready are high
 txN_tdata[511:0]    out  Payload, corrected at egress
-txN_tcheck[63:0]    out  Check bits, regenerated from the corrected payload
+txN_tcheck[63:0]    out  Check bits, regenerated from the corrected payload.
+                         An uncorrectable lane is sent with its check bits as
+                         stored.
 txN_tlast           out  Last beat of the copy
 txN_child[2:0]      out  Child that the copy is for
 txN_slot[6:0]       out  Slot that holds the chunk
@@ -191,7 +193,8 @@ nonzero    0        Double error, uncorrectable
 
 The same code is used at ingress (receive port), in the buffer and at egress.
 Corrected data is sent with regenerated check bits. A lane that is
-uncorrectable at ingress is stored as received, so egress finds it again.
+uncorrectable at ingress is stored as received, so egress finds it again. An
+uncorrectable lane is sent with its check bits as stored.
 
 5 Operation
 ===========

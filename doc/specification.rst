@@ -123,7 +123,8 @@ about 52,000 at ``SLOTS`` = 64. The slot table is the unit that scales with
 
 Both SEC-DED stages correct a single-bit error in any lane and count it. A lane
 that is uncorrectable at ingress is stored as received and is found again at
-egress. Egress regenerates the check bits from the corrected data.
+egress. Egress regenerates the check bits from the corrected data, and sends an
+uncorrectable lane with its check bits as stored.
 
 SRAMs, clock gates, clock muxes and synchronizers are instantiated only through
 the wrappers wetherby_sram_data, wetherby_sram_check, wetherby_clock_gate,
@@ -493,8 +494,9 @@ section 6.2 is reached once the copies owed at that point have been sent.
      - Copies end
    * - More beats than the slot holds
      - Beats beyond the slot are accepted and not written. The framing and
-       bad bits are set, and the writing bit clears when the dropped tlast
-       beat reaches the head of the write buffer.
+       bad bits are set at the first beat beyond the slot. The writing bit
+       clears when the dropped tlast beat reaches the head of the write
+       buffer.
      - Copies end
    * - Length 0 or above the slot size
      - Handled by the beat count as in the rows above.

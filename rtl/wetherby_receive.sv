@@ -66,6 +66,8 @@ module wetherby_receive
   logic [SLOT_BITS-1:0]   slot;
   logic [5:0]             chunk_length;
   logic                   in_slot;
+  logic                   beyond;
+  logic                   ended_short;
   logic                   framing;
   logic                   input_clock;
   logic                   ingress_clock;
@@ -186,7 +188,14 @@ module wetherby_receive
   assign slot         = input_first_q ? free_slot : chunk_slot_q;
   assign chunk_length = input_first_q ? input_length_q : length_q;
   assign in_slot      = !beat_index[BEAT_BITS];
-  assign framing      = input_last_q & (!in_slot | (7'(chunk_length) != 7'(beat_index) + 7'd1));
+
+  // Every beat beyond the length or the slot carries the framing mark, so
+  // that the chunk turns bad at the first of them and its events are dropped
+  // from then on. The later marks find the bad bit set and are not counted
+  // again. A chunk that ends short is marked at its tlast.
+  assign beyond      = !in_slot | (7'(beat_index) >= 7'(chunk_length));
+  assign ended_short = input_last_q & (7'(beat_index) + 7'd1 < 7'(chunk_length));
+  assign framing     = beyond | ended_short;
 
   always_ff @(posedge clock) begin
     if (arrived) begin
@@ -265,9 +274,7 @@ module wetherby_receive
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_correct
-    wetherby_secded_correct #(
-      .REGENERATE (1'b0)
-    ) u_correct (
+    wetherby_secded_correct u_correct (
       .data          (ingress_data_q[64*lane +: 64]),
       .check         (ingress_check_q[8*lane +: 8]),
       .syndrome      (ingress_syndrome_q[lane]),

@@ -4,11 +4,7 @@
 
 module wetherby_secded_correct
   import wetherby_pkg::*;
-#(
-  // 0 at ingress: an uncorrectable lane keeps its received check bits, so
-  // that egress finds the error again.
-  parameter bit REGENERATE = 1'b1
-) (
+(
   input  logic [63:0] data,
   input  logic [7:0]  check,
   input  logic [6:0]  syndrome,
@@ -20,8 +16,8 @@ module wetherby_secded_correct
 );
 
   logic [63:0] flip;
-  logic        data_fixed;
   logic        in_range;
+  logic        several;
   logic [7:0]  regenerated;
   logic        keep;
 
@@ -31,17 +27,17 @@ module wetherby_secded_correct
     end
   end
 
-  // A data bit is flipped when the syndrome names a data position: in range,
-  // with at least two bits set (positions 0 and powers of two are not data).
   assign in_range      = syndrome < 7'd72;
-  assign data_fixed    = parity & in_range & ((syndrome & (syndrome - 7'd1)) != 7'd0);
   assign corrected     = parity & in_range;
   assign uncorrectable = lane_uncorrectable(syndrome, parity);
 
-  // Check bits of the data as sent. A corrected data bit leaves the received
-  // check bits valid; otherwise they are rebuilt from the syndrome.
+  // Check bits are rebuilt from the syndrome only for a single error in a
+  // check bit (odd parity, syndrome 0 or a power of two). A corrected data
+  // bit leaves the received check bits valid, and an uncorrectable lane keeps
+  // them, so that the next decoder finds the error again.
+  assign several     = (syndrome & (syndrome - 7'd1)) != 7'd0;
   assign regenerated = {parity ^ check[7] ^ (^syndrome), syndrome ^ check[6:0]};
-  assign keep        = data_fixed | (!REGENERATE & uncorrectable);
+  assign keep        = !parity | several;
 
   assign data_out  = data ^ flip;
   assign check_out = keep ? check : regenerated;

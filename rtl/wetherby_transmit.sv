@@ -214,9 +214,7 @@ module wetherby_transmit
     // ========================================================================
 
     for (genvar lane = 0; lane < LANES; lane++) begin : g_correct
-      wetherby_secded_correct #(
-        .REGENERATE (1'b1)
-      ) u_correct (
+      wetherby_secded_correct u_correct (
         .data          (stage_data_q[64*lane +: 64]),
         .check         (stage_check_q[8*lane +: 8]),
         .syndrome      (stage_syndrome_q[lane]),
