@@ -144,7 +144,7 @@ module wetherby
   logic                                head_valid;
   logic                                head_write;
   logic [1:0]                          head_bank;
-  logic                                write_force;
+  logic [2:0]                          write_count;
   logic                                write_grant;
   logic                                commit_valid;
   logic                                commit_write;
@@ -298,6 +298,7 @@ module wetherby
     .rx_sequence         (rx_sequence),
     .rx_length           (rx_length),
     .enable              (enable),
+    .write_count         (write_count),
     .free_slot           (free_slot),
     .free_at_least       (free_at_least),
     .allocate            (allocate),
@@ -430,7 +431,6 @@ module wetherby
     .head_valid       (head_valid),
     .head_write       (head_write),
     .head_bank        (head_bank),
-    .write_force      (write_force),
     .write_grant      (write_grant),
     .commit_valid     (commit_valid),
     .commit_write     (commit_write),
@@ -479,7 +479,7 @@ module wetherby
     .head_valid         (head_valid),
     .head_write         (head_write),
     .head_bank          (head_bank),
-    .write_force        (write_force),
+    .write_count        (write_count),
     .write_grant        (write_grant),
     .commit_valid       (commit_valid),
     .commit_write       (commit_write),

@@ -36,7 +36,7 @@ module wetherby_chunk_buffer
   output logic                                head_valid,
   output logic                                head_write,
   output logic [1:0]                          head_bank,
-  output logic                                write_force,
+  output logic [2:0]                          write_count,
   input  logic                                write_grant,
   output logic                                commit_valid,
   output logic                                commit_write,
@@ -58,7 +58,7 @@ module wetherby_chunk_buffer
   output logic                                inject_taken
 );
 
-  localparam int DEPTH = 3;
+  localparam int DEPTH = WRITE_DEPTH;
 
   // Address fields of a beat in the write buffer
   typedef struct packed {
@@ -78,9 +78,9 @@ module wetherby_chunk_buffer
   logic [DEPTH-1:0][CHANNEL_WIDTH-1:0]   entry_high;
   address_t                              beat_address;
   address_t                              head_address;
-  logic [1:0]                            count_next;
-  logic [1:0]                            following_pointer;
-  logic [1:0]                            read_pointer_next;
+  logic [2:0]                            count_next;
+  logic [2:0]                            following_pointer;
+  logic [2:0]                            read_pointer_next;
   logic [CHANNEL_WIDTH-1:0]              beat_low;
   logic [CHANNEL_WIDTH-1:0]              beat_high;
   logic [CHANNEL_WIDTH-1:0]              head_low;
@@ -95,15 +95,15 @@ module wetherby_chunk_buffer
   logic                                  high_write_clock;
   logic [CHANNEL_WIDTH-1:0]              high_write_data;
 
-  logic [1:0]                            count_q;
-  logic [1:0]                            write_pointer_q;
-  logic [1:0]                            read_pointer_q;
+  logic [2:0]                            count_q;
+  logic [2:0]                            write_pointer_q;
+  logic [2:0]                            read_pointer_q;
   address_t [DEPTH-1:0]                  entry_address_q;
   address_t                              oldest_q;
   logic                                  low_empty_q;
-  logic [1:0]                            low_pointer_q;
+  logic [2:0]                            low_pointer_q;
   logic                                  high_empty_q;
-  logic [1:0]                            high_pointer_q;
+  logic [2:0]                            high_pointer_q;
   logic [CHANNEL_WIDTH-1:0]              low_write_data_q;
   logic [CHANNEL_WIDTH-1:HIGH_SPLIT]     high_write_data_q;
   logic [BANKS-1:0]                      low_enable_q;
@@ -126,14 +126,16 @@ module wetherby_chunk_buffer
   assign beat_address.bank  = beat_bank;
   assign beat_address.row   = beat_row;
 
-  assign empty        = count_q == 2'd0;
+  assign empty        = count_q == 3'd0;
   assign head_valid   = !empty | beat_valid;
   assign head_address = empty ? beat_address : oldest_q;
   assign head_write   = head_address.write;
   assign head_bank    = head_address.bank;
 
-  // A full buffer with a beat arriving writes ahead of the transmit ports
-  assign write_force = (count_q == 2'(DEPTH)) & beat_valid;
+  // The write never takes a bank from a transmit port. Receive holds
+  // rx_tready low instead, from this count, while the buffer could not take
+  // every beat on its way from the port.
+  assign write_count = count_q;
 
   assign commit_valid = head_valid & (!head_write | write_grant);
   assign commit_write = head_write;
@@ -142,8 +144,8 @@ module wetherby_chunk_buffer
 
   assign store             = beat_valid & !(empty & commit_valid);
   assign release_entry     = commit_valid & !empty;
-  assign count_next        = count_q + 2'(store) - 2'(release_entry);
-  assign following_pointer = (read_pointer_q == 2'(DEPTH - 1)) ? 2'd0 : read_pointer_q + 2'd1;
+  assign count_next        = count_q + 3'(store) - 3'(release_entry);
+  assign following_pointer = (read_pointer_q == 3'(DEPTH - 1)) ? 3'd0 : read_pointer_q + 3'd1;
   assign read_pointer_next = release_entry ? following_pointer : read_pointer_q;
 
   always_ff @(posedge clock) begin
@@ -155,7 +157,7 @@ module wetherby_chunk_buffer
       count_q        <= count_next;
       read_pointer_q <= read_pointer_next;
       if (store) begin
-        write_pointer_q <= (write_pointer_q == 2'(DEPTH - 1)) ? 2'd0 : write_pointer_q + 2'd1;
+        write_pointer_q <= (write_pointer_q == 3'(DEPTH - 1)) ? 3'd0 : write_pointer_q + 3'd1;
       end
     end
   end
@@ -180,12 +182,12 @@ module wetherby_chunk_buffer
   // reaches 320 data bits in each channel. Channel H's copy is clocked with
   // its entries.
   always_ff @(posedge clock_low) begin
-    low_empty_q   <= count_next == 2'd0;
+    low_empty_q   <= count_next == 3'd0;
     low_pointer_q <= read_pointer_next;
   end
 
   always_ff @(posedge clock) begin
-    high_empty_q   <= count_next == 2'd0;
+    high_empty_q   <= count_next == 3'd0;
     high_pointer_q <= read_pointer_next;
   end
 
@@ -200,8 +202,8 @@ module wetherby_chunk_buffer
     logic [CHANNEL_WIDTH-1:0] low_q;
     logic [CHANNEL_WIDTH-1:0] high_q;
 
-    assign entry_load[e] = store & (write_pointer_q == 2'(e));
-    assign entry_open[e] = beat_valid & (write_pointer_q == 2'(e));
+    assign entry_load[e] = store & (write_pointer_q == 3'(e));
+    assign entry_open[e] = beat_valid & (write_pointer_q == 3'(e));
 
     always_ff @(posedge clock) begin
       if (entry_load[e]) begin

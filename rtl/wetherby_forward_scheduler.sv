@@ -41,7 +41,6 @@ module wetherby_forward_scheduler
   input  logic                                head_valid,
   input  logic                                head_write,
   input  logic [1:0]                          head_bank,
-  input  logic                                write_force,
   output logic                                write_grant,
   input  logic                                commit_valid,
   input  logic                                commit_write,
@@ -131,7 +130,6 @@ module wetherby_forward_scheduler
   logic [PORTS-1:0]                         copy_replay;
   logic [PORTS-1:0]                         credit;
   logic [PORTS-1:0]                         grant;
-  logic [PORTS-1:0]                         contend;
   logic                                     write_request;
   logic [1:0]                               write_next;
   logic                                     clash;
@@ -318,28 +316,31 @@ module wetherby_forward_scheduler
   // Copy assignment
   // ==========================================================================
 
-  // A port that takes a copy alone takes the first candidate whose first bank
-  // is neither the one the other port reads next nor the one after the write
-  // buffer's head, because bank streams advance together and two streams
-  // that start apart never collide. The write's bank counts because a full
-  // buffer writes ahead of the ports, and the port that starts in its bank
-  // loses a cycle. Replays come first, then chunks in allocation order.
+  // A port that takes a copy alone takes an offered replay first. Otherwise
+  // it takes the first candidate whose first bank is neither the one the
+  // other port reads next nor the one after the write buffer's head, because
+  // bank streams advance together and two streams that start apart never
+  // collide. Failing that it keeps clear of the other port alone, since a
+  // clash costs a port cycle and a write that waits costs only a receive
+  // cycle, which is spare above fanout two.
   assign write_next = head_bank + 2'd1;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_alone
     logic [1:0]            other_bank;
     logic [CANDIDATES-1:0] apart;
+    logic [CANDIDATES-1:0] clear;
 
     assign other_bank = bank[1-p] + 2'd1;
 
     always_comb begin
       for (int k = 0; k < CANDIDATES; k++) begin
-        apart[k] = offered[k] & (!busy[1-p] | (candidate_bank_q[k] != other_bank))
-                 & !(write_request & (candidate_bank_q[k] == write_next));
+        apart[k] = offered[k] & ((k == 0) | !busy[1-p] | (candidate_bank_q[k] != other_bank));
+        clear[k] = apart[k] & ((k == 0) | !(write_request & (candidate_bank_q[k] == write_next)));
       end
     end
 
-    assign alone[p] = (apart != '0) ? CANDIDATES'(first_one(128'(apart)))
+    assign alone[p] = (clear != '0) ? CANDIDATES'(first_one(128'(clear)))
+                    : (apart != '0) ? CANDIDATES'(first_one(128'(apart)))
                                     : CANDIDATES'(first_one(128'(offered)));
   end
 
@@ -486,19 +487,15 @@ module wetherby_forward_scheduler
 
   // The ports take banks first, with priority alternating every cycle, and
   // one read feeds both ports when they want the same row. The write buffer
-  // takes a free bank, or goes first when it is full.
+  // takes its bank only when no port reads it.
   assign write_request = head_valid & head_write;
 
-  for (genvar p = 0; p < PORTS; p++) begin : g_contend
-    assign contend[p] = request[p] & !(write_force & write_request & (bank[p] == head_bank));
-  end
+  assign clash    = request[0] & request[1] & (bank[0] == bank[1]) & (row[0] != row[1]);
+  assign grant[0] = request[0] & !(clash & priority_q);
+  assign grant[1] = request[1] & !(clash & !priority_q);
 
-  assign clash    = contend[0] & contend[1] & (bank[0] == bank[1]) & (row[0] != row[1]);
-  assign grant[0] = contend[0] & !(clash & priority_q);
-  assign grant[1] = contend[1] & !(clash & !priority_q);
-
-  assign write_grant = write_request & (write_force | !((grant[0] & (bank[0] == head_bank))
-                                                        | (grant[1] & (bank[1] == head_bank))));
+  assign write_grant = write_request & !((grant[0] & (bank[0] == head_bank))
+                                         | (grant[1] & (bank[1] == head_bank)));
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin

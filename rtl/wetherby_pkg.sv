@@ -20,6 +20,7 @@ package wetherby_pkg;
   localparam int CHILDREN      = 8;
   localparam int TREES         = 16;
   localparam int PORTS         = 2;
+  localparam int WRITE_DEPTH   = 4;
 
   // Credits per transmit port, one for each place a beat can wait before the
   // port: three queue entries, the syndrome register, the output register

@@ -23,6 +23,7 @@ module wetherby_receive
   input  logic [5:0]             rx_length,
 
   input  logic                   enable,
+  input  logic [2:0]             write_count,
 
   // Allocation: the registered candidate slot, and whether at least one,
   // two or three slots are unallocated
@@ -62,6 +63,8 @@ module wetherby_receive
   logic                   first_claim;
   logic [1:0]             claims;
   logic                   first_allowed;
+  logic [2:0]             in_flight;
+  logic                   write_room;
   logic [BEAT_BITS:0]     beat_index;
   logic [SLOT_BITS-1:0]   slot;
   logic [5:0]             chunk_length;
@@ -154,6 +157,13 @@ module wetherby_receive
   assign claims          = 2'(allocate) + 2'(first_claim);
   assign first_allowed   = enable & free_at_least[claims];
 
+  // The write buffer takes no bank from a transmit port, so a beat can wait
+  // in it. rx_tready stays high only while the buffer could take, without a
+  // single write, every beat between the port and the buffer and the beat
+  // that rx_tready admits next.
+  assign in_flight  = 3'(beat_valid) + 3'(arrived) + 3'(ready_q);
+  assign write_room = (write_count + in_flight) < 3'(WRITE_DEPTH);
+
   always_ff @(posedge clock) begin
     if (reset) begin
       ready_q    <= 1'b0;
@@ -161,7 +171,7 @@ module wetherby_receive
       loaded_q   <= 1'b0;
       in_chunk_q <= 1'b0;
     end else begin
-      ready_q    <= in_chunk_next | first_allowed;
+      ready_q    <= write_room & (in_chunk_next | first_allowed);
       offered_q  <= rx_tvalid;
       loaded_q   <= ready_q;
       in_chunk_q <= latest_in_chunk;

@@ -324,6 +324,10 @@ module wetherby_tb #(
   longint      last_release_cycle = 0;
   longint      last_unknown_accept_cycle = 0;
 
+  // Cycles in which rx_tready held a beat after its chunk's first beat,
+  // which only a full write buffer does
+  longint      rx_held_in_chunk = 0;
+
   // Counter model, cleared with the core domain
   longint      count_rx_chunks = 0;
   longint      count_tx_copies [2];
@@ -1265,6 +1269,9 @@ module wetherby_tb #(
     end
     reset_edge = !core_rst_n;
     rx_fire    = rx_tvalid && rx_ready_seen;
+    if (rx_tvalid && !rx_ready_seen && rx_chunk != null && rx_beat > 0) begin
+      rx_held_in_chunk++;
+    end
     ev_fire    = ev_valid && ev_ready_seen;
     for (int p = 0; p < 2; p++) begin
       tx_fire[p] = tx_seen[p].tvalid && tx_tready[p];
@@ -2710,38 +2717,40 @@ module wetherby_tb #(
   // A copy handed to an idle port in the cycle in which the previous chunk's
   // last beat is written late. Port 1 reads a long copy at half rate while
   // chunks of an empty tree arrive back to back, so that its reads keep
-  // taking the banks of the writes and the write buffer fills. The last of
-  // them is followed at once by a slowly arriving chunk of tree 2 (child 2
-  // alone), whose copy must wait for its own later beats. Port 0 is held
-  // while the copy for port 1 is handed out, and released later.
+  // taking the banks of the writes and the write buffer fills, which holds
+  // rx_tready low within a chunk. The last of them is followed at once by a
+  // slowly arriving chunk of tree 2 (child 2 alone), whose copy must wait for
+  // its own later beats. Port 0 is held while the copy for port 1 is handed
+  // out, and released later.
   task automatic late_write_case();
     chunk_c first;
     chunk_c half_rate;
     chunk_c filler;
     chunk_c arriving;
-    int     beats;
+    longint held_at_start;
+    longint held_at_arrival;
     ready_permille[0] = 0;
     first     = plan_chunk(3, slot_beats, slot_beats, 0);
     half_rate = plan_chunk(7, slot_beats, slot_beats, 0);
     directed.push_back(first);
     directed.push_back(half_rate);
-    beats = 2 * slot_beats;
     for (int i = 0; i < 4; i++) begin
       filler = plan_chunk(0, i < 3 ? slot_beats : 4, 0, 0);
       filler.length_field = 6'(filler.beats);
       filler.finish_plan(slot_beats);
       directed.push_back(filler);
-      beats += filler.beats;
     end
     arriving = plan_chunk(2, 8, 8, 0);
     for (int k = 1; k < arriving.beats; k++) begin
       arriving.gap[k] = 2;
     end
     directed.push_back(arriving);
+    held_at_start = rx_held_in_chunk;
     wait_until_accepted(half_rate);
     wait_cycles(8);
     ready_permille[0] = 1000;
     while (!arriving.accepted) begin
+      held_at_arrival = rx_held_in_chunk;
       ready_permille[1] = (cycle % 2 == 0) ? 1000 : 0;
       @(posedge core_clk);
     end
@@ -2750,10 +2759,10 @@ module wetherby_tb #(
     wait_for_chunk_done(half_rate);
     wait_for_chunk_done(arriving);
 
-    // Stimulus: the write stream had no gap up to the last chunk
-    if (arriving.accept_cycle - first.accept_cycle != beats) begin
-      fail($sformatf("late-write case: %s was taken %0d cycles after the first chunk, expected %0d back to back",
-                     arriving.name(), arriving.accept_cycle - first.accept_cycle, beats));
+    // Stimulus: the write buffer filled before the last chunk
+    if (held_at_arrival == held_at_start) begin
+      fail($sformatf("late-write case: rx_tready never held a beat within a chunk before %s, so no write waited",
+                     arriving.name()));
     end
   endtask
 
