@@ -57,13 +57,19 @@ set shift1 [at_mean_arrival shift_clk1]
 set shift2 [at_mean_arrival shift_clk2]
 set shift3 [at_mean_arrival shift_clk3]
 
-# Group 0: receive, scan chains 0 to 3
-set group0_inputs  [get_ports -filter "direction == input" {rx_* scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+# Group 0: receive, scan enable, scan chains 0 to 3
+set group0_inputs  [get_ports -filter "direction == input" {rx_* scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set group0_outputs [get_ports -filter "direction == output" {rx_* scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_input_delay  {*}$shift0 -max 2000 $group0_inputs
 set_input_delay  {*}$shift0 -min 0    $group0_inputs
 set_output_delay {*}$shift0 -max 2000 $group0_outputs
 set_output_delay {*}$shift0 -min 0    $group0_outputs
+
+# scan_en meets only group 0's scan-enable register. Groups 1 to 3 take the
+# enable from the group before, and those register paths keep the default
+# checks: setup at the taking group's edge 2.5 ns after the launch, in the same
+# shift cycle, and hold against that group's edge 7.5 ns before the launch,
+# which must not take the change.
 
 # Group 1: events, control, core reset, scan chains 4 to 7
 set group1_inputs  [get_ports -filter "direction == input" {ev_* ahb_* core_rst_n scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
@@ -88,24 +94,3 @@ set_input_delay  {*}$shift3 -max 2000 $group3_inputs
 set_input_delay  {*}$shift3 -min 0    $group3_inputs
 set_output_delay {*}$shift3 -max 2000 $group3_outputs
 set_output_delay {*}$shift3 -min 0    $group3_outputs
-
-# scan_en reaches the scan-enable register of every group
-set_input_delay  {*}$shift0 -max 2000 [get_ports scan_en]
-set_input_delay  {*}$shift0 -min 0    [get_ports scan_en]
-set_input_delay  {*}$shift1 -max 2000 -add_delay [get_ports scan_en]
-set_input_delay  {*}$shift1 -min 0    -add_delay [get_ports scan_en]
-set_input_delay  {*}$shift2 -max 2000 -add_delay [get_ports scan_en]
-set_input_delay  {*}$shift2 -min 0    -add_delay [get_ports scan_en]
-set_input_delay  {*}$shift3 -max 2000 -add_delay [get_ports scan_en]
-set_input_delay  {*}$shift3 -min 0    -add_delay [get_ports scan_en]
-
-# Budgets of other groups' clocks at each scan-enable register
-foreach capture {0 1 2 3} {
-    set others [lsearch -all -inline -not {shift_clk0 shift_clk1 shift_clk2 shift_clk3} shift_clk$capture]
-    # Each group's scan-enable register takes scan_en at its own shift edge,
-    # and the tester's budget holds against the shift clock that times that
-    # register. A budget from another group's clock, 2.5 ns or more away,
-    # says nothing of when this register samples.
-    set register [format {u_test.g_group\[%d\].scan_enable_q$_DFF_P_} $capture]
-    set_false_path -from [get_clocks $others] -to [get_cells $register]
-}

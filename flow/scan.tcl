@@ -61,10 +61,12 @@ proc scan_group {inst} {
     error "scan: [$inst getName] is clocked from $root"
 }
 
-# True if the net comes from the port through at most three buffers or
-# inverters, or ::from_port_depth less one where that is set
+# True if the net comes from the port through at most seven buffers or
+# inverters, or ::from_port_depth less one where that is set. Synthesis may
+# gate group 3's enable with a NOR on test_mode inverted behind three
+# buffers, since that register's true output feeds no other group.
 proc from_port {net port} {
-    set depth [expr {[info exists ::from_port_depth] ? $::from_port_depth : 4}]
+    set depth [expr {[info exists ::from_port_depth] ? $::from_port_depth : 8}]
     for {set level 0} {$level < $depth} {incr level} {
         foreach bterm [$net getBTerms] {
             if {[$bterm getName] eq $port} {

@@ -47,6 +47,10 @@ module wetherby_test_control (
   // Group clock roots and scan enables
   // ==========================================================================
 
+  logic [3:0] scan_enable_d;
+
+  assign scan_enable_d[0] = scan_en;
+
   for (genvar g = 0; g < 4; g++) begin : g_group
     logic scan_enable_q;
 
@@ -62,12 +66,19 @@ module wetherby_test_control (
       .clock            (group_clock[g])
     );
 
-    // The tester changes scan_en one shift cycle ahead, so this register
-    // gives the group's enable tree a whole shift period. It is clocked from
-    // the group's own clock, on the same tree as the flip-flops it enables,
-    // so that the enable never changes ahead of their shift edge.
+    // Only group 0 samples scan_en. Each later group takes the enable from
+    // the group before at its own edge, 2.5 ns later in test mode, so that
+    // the port is timed at one register and all four groups switch in the
+    // same shift cycle. Each register is clocked from its group's own clock,
+    // on the same tree as the flip-flops it enables, so that the enable never
+    // changes ahead of their shift edge and the group's enable tree has a
+    // whole shift period.
     always_ff @(posedge group_clock[g]) begin
-      scan_enable_q <= scan_en;
+      scan_enable_q <= scan_enable_d[g];
+    end
+
+    if (g < 3) begin : g_pass
+      assign scan_enable_d[g+1] = scan_enable_q;
     end
 
     assign group_scan_enable[g] = scan_enable_q & test_mode;
