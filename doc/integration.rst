@@ -321,10 +321,10 @@ which the testbench's scan-fill run follows.
    resets for at least 32 core_clk and 8 fabric_clk cycles after that.
    Register contents are not defined across a change of test_mode.
 
-After a capture the crossbar and transmit queue registers hold SRAM read
-data, which is unknown for banks that the pattern has not written. No memory
-bypass or mask exists, so patterns must write every bank that they read, or
-mask those cells (section 11).
+The SRAM wrappers present zero read data while test_mode is 1
+(Wetherby-RFE Specification, section 4.3). A capture therefore loads zeros
+into the registers that take read data, and patterns need neither write the
+banks nor mask those cells.
 
 7 Supply and IR drop
 ====================

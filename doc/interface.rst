@@ -222,7 +222,8 @@ generation is incremented (modulo 256, the first allocation after reset
 giving 1), and the tree's child mask in force in that cycle is copied to the
 slot. A chunk is bad when its beat count differs from its length, when its
 length is 0 or above the slot size, or when any lane of any beat is
-uncorrectable at ingress. Beats beyond the slot size are dropped.
+uncorrectable at ingress. Beats beyond the slot size are checked and counted
+at ingress, then dropped.
 
 5.2 Copies
 ----------
@@ -363,13 +364,14 @@ have drained, so that none can match a new chunk.
 Registers are 32 bits wide at word addresses. Fabric registers respond with
 no wait state. Core registers are reached through a request and acknowledge
 handshake between the clock domains, and ahb_hreadyout is low for 5 to 8
-fabric_clk cycles while it runs (8 when it follows another core access). A core register read returns the value
+fabric_clk cycles while it runs. A core register read returns the value
 sampled in the core domain when the request arrives.
 
 A transfer completes with an ERROR response, and has no effect, when its
 address is unmapped, when its size is not a word, when it writes a read-only
 register, or when it reaches a core register while the core domain is in
-reset. Reserved bits read as 0 and ignore writes.
+reset. A refused transfer gets the two-cycle ERROR response at once, without
+wait states. Reserved bits read as 0 and ignore writes.
 
 7.2 Register map
 ----------------
@@ -407,16 +409,18 @@ Address Name             Dom  Access Description
 
 Counters are 32 bits, wrap, and are cleared only by a core reset. A lane
 counter adds the number of lanes that had the condition in a beat. Egress
-counters count each transmitted beat, so a replay counts again.
+counters count each beat as it leaves the egress check, so a replay counts
+again.
 
 7.3 Error injection
 -------------------
 
 When INJECT.armed is 1, the next beat written to the buffer has the bit at
 position INJECT[9:0] inverted, and also the one at INJECT[25:16] when
-INJECT[30] is 1. Positions 0 to 511 are the data bits of the 576-bit row
-(lane l, bit b at 64l+b) and positions 512 to 575 are its check bits (lane l,
-check bit j at 512+8l+j). Positions above 575 invert nothing. The injection
+INJECT[30] is 1. When both positions are equal, that bit is inverted once.
+Positions 0 to 511 are the data bits of the 576-bit row (lane l, bit b at
+64l+b) and positions 512 to 575 are its check bits (lane l, check bit j at
+512+8l+j). Positions above 575 invert nothing. The injection
 happens after ingress correction, so it is found and counted at egress.
 INJECT.armed clears itself when the beat is written. A write to INJECT in
 the same cycle takes precedence, so a new arming is never lost.

@@ -202,11 +202,12 @@ foreach name [lsort $unscanned] {
     puts $file [format "%-40s  %s" $name $reason($name)]
 }
 puts $file ""
-puts $file "The [llength $macros] SRAM macros are not scanned. Their read data is unknown"
-puts $file "after capture unless the bank was written and read in the pattern. The"
-puts $file "$gates clock gates (ICG) hold no state that scan must load. Their test enable"
-puts $file "is the scan enable of the group whose clock they gate, so every gated"
-puts $file "register shifts."
+puts $file "The [llength $macros] SRAM macros are not scanned. Their wrappers present zero"
+puts $file "read data while test_mode is 1, so the registers that take read data"
+puts $file "capture zeros, and patterns need neither write the banks nor mask those"
+puts $file "cells. The $gates clock gates (ICG) hold no state that scan must load. Their"
+puts $file "test enable is the scan enable of the group whose clock they gate, so every"
+puts $file "gated register shifts."
 puts $file ""
 puts $file "Test procedure"
 puts $file "=============="
