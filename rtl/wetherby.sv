@@ -82,11 +82,14 @@ module wetherby
   localparam int BEAT_BITS = $clog2(BUFFER_BEATS / SLOTS);
 
   // Shift group boundaries. The chunk fields of the slots below LOW_SLOTS
-  // are in group 0, and the bits of channel H's write data register below
-  // HIGH_SPLIT in group 1. Both are set for SLOTS = 32 from the synthesized
-  // flip-flop counts.
-  localparam int LOW_SLOTS  = 30;
-  localparam int HIGH_SPLIT = 216;
+  // are in group 0, the channel H write buffer entries below HIGH_ENTRIES and
+  // the bits of channel H's write data register below HIGH_SPLIT in group 1,
+  // and the bits of each transmit queue entry below QUEUE_SPLIT in group 2.
+  // All are set for SLOTS = 32 from the synthesized flip-flop counts.
+  localparam int LOW_SLOTS    = 25;
+  localparam int HIGH_ENTRIES = 3;
+  localparam int HIGH_SPLIT   = 194;
+  localparam int QUEUE_SPLIT  = 548;
 
   // Shift groups: 0 receive and channel L, 1 middle, 2 channel H and the
   // transmit queues, 3 transmit.
@@ -458,8 +461,9 @@ module wetherby
   );
 
   wetherby_chunk_buffer #(
-    .SLOTS      (SLOTS),
-    .HIGH_SPLIT (HIGH_SPLIT)
+    .SLOTS        (SLOTS),
+    .HIGH_ENTRIES (HIGH_ENTRIES),
+    .HIGH_SPLIT   (HIGH_SPLIT)
   ) u_buffer (
     .clock              (group_clock[1]),
     .reset              (group_reset[1]),
@@ -502,7 +506,8 @@ module wetherby
   // ==========================================================================
 
   wetherby_transmit #(
-    .SLOTS (SLOTS)
+    .SLOTS (SLOTS),
+    .SPLIT (QUEUE_SPLIT)
   ) u_transmit (
     .clock                  (group_clock[3]),
     .reset                  (group_reset[3]),

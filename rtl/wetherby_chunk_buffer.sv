@@ -5,9 +5,10 @@
 module wetherby_chunk_buffer
   import wetherby_pkg::*;
 #(
-  parameter  int SLOTS      = 64,
-  parameter  int HIGH_SPLIT = 0,
-  localparam int SLOT_BITS  = $clog2(SLOTS)
+  parameter  int SLOTS        = 64,
+  parameter  int HIGH_ENTRIES = WRITE_DEPTH,
+  parameter  int HIGH_SPLIT   = 0,
+  localparam int SLOT_BITS    = $clog2(SLOTS)
 ) (
   // Write buffer control, channel H write buffer
   input  logic                                clock,
@@ -194,8 +195,9 @@ module wetherby_chunk_buffer
   assign beat_low  = {beat_data[ROW_WIDTH-1:DATA_WIDTH], beat_data[HALF_WIDTH-1:0]};
   assign beat_high = {beat_data[ROW_WIDTH-1:DATA_WIDTH], beat_data[DATA_WIDTH-1:HALF_WIDTH]};
 
-  // Channel H's entries are clocked with the write buffer control in shift
-  // group 1, so that the shift groups are of equal size.
+  // Channel H's entries below HIGH_ENTRIES are clocked with the write
+  // buffer control in shift group 1 and the rest with channel H, so that the
+  // shift groups are of equal size.
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic                     low_clock;
     logic                     high_clock;
@@ -222,9 +224,9 @@ module wetherby_chunk_buffer
     );
 
     wetherby_clock_gate u_high_gate (
-      .clock       (clock),
+      .clock       (e < HIGH_ENTRIES ? clock : clock_high),
       .enable      (entry_open[e]),
-      .test_enable (scan_enable),
+      .test_enable (e < HIGH_ENTRIES ? scan_enable : scan_enable_high),
       .gated_clock (high_clock)
     );
 

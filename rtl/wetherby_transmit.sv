@@ -6,6 +6,7 @@ module wetherby_transmit
   import wetherby_pkg::*;
 #(
   parameter  int SLOTS     = 64,
+  parameter  int SPLIT     = ROW_WIDTH,
   localparam int SLOT_BITS = $clog2(SLOTS)
 ) (
   input  logic                                clock,
@@ -155,14 +156,14 @@ module wetherby_transmit
       );
     end
 
-    // The data and check bits of each entry, their output selects and the
-    // write pointer are clocked with shift group 2, which holds the west
-    // part of the east region, so that the shift groups are of equal size.
-    // The output select has a copy for each 72 of these bits.
+    // The low SPLIT data and check bits of each entry, their output selects
+    // and the write pointer are clocked with shift group 2, which holds the
+    // west part of the east region, so that the shift groups are of equal
+    // size. The output select has a copy for each eighth of these bits.
     wetherby_skid_buffer #(
       .WIDTH         (QUEUE_WIDTH),
       .DEPTH         (QUEUE_DEPTH),
-      .WRITE_WIDTH   (ROW_WIDTH),
+      .WRITE_WIDTH   (SPLIT),
       .SELECT_COPIES (LANES)
     ) u_queue (
       .clock             (clock),

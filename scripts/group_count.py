@@ -238,8 +238,8 @@ def main():
     for group in range(GROUPS):
         if groups[group] == 0:
             fail(f"group {group} holds no flip-flop")
-    if len(test_registers) != 8:
-        fail(f"found {len(test_registers)} test clock registers, expected 8 (divider and scan enables)")
+    if len(test_registers) != 4:
+        fail(f"found {len(test_registers)} test clock registers, expected the 4 of the shift clock divider")
 
     # Tables
     source = arguments.json or arguments.netlist or "RTL, synth -flatten (generic)"
