@@ -156,13 +156,16 @@ test_mode                           static      none         none       none
 In shift and capture every port is timed against the shift clock of the
 group whose registers it meets, with 2.0 ns on each side (maximum input and
 output delay 2,000 ps, minimum 0) and 10 fF on every output. The groups are
-listed below. scan_en reaches the scan-enable register of every group and is
-timed against all four shift clocks.
+listed below. scan_en meets only the scan-enable register of group 0, so its
+window is 0 to 2.0 ns after the rising edge of shift_clk0, checked at that
+register in setup and hold. Groups 1, 2 and 3 take the enable from the group
+before through timed register paths, 2.5 ns apart in the same shift cycle
+(section 6.2).
 
 ===== =========== ===================================================
 Group Clock       Ports
 ===== =========== ===================================================
-0     shift_clk0  rx\_*, scan_in[3:0], scan_out[3:0]
+0     shift_clk0  rx\_*, scan_en, scan_in[3:0], scan_out[3:0]
 1     shift_clk1  ev\_*, ahb\_*, core_rst_n, scan_in[7:4], scan_out[7:4]
 2     shift_clk2  scan_in[11:8], scan_out[11:8]
 3     shift_clk3  tx0\_*, tx1\_*, scan_in[15:12], scan_out[15:12]
@@ -303,19 +306,22 @@ which the testbench's scan-fill run follows.
    shifts nothing of value.
 #. Restart test_clk. Its rising edges 1 to 4 raise shift_clk0 to shift_clk3
    in turn, and the pattern repeats every 10 ns.
-#. Change scan_en one shift cycle (10 ns) before the first edge that must
-   use it. Each group samples scan_en into its own scan-enable register on
-   its own shift clock, and the first edge of each shift clock after
-   test_mode rises only loads that register.
+#. Change scan_en within 2.0 ns after a rising edge of shift_clk0. Group 0's
+   scan-enable register takes it at the next edge of shift_clk0, and groups
+   1, 2 and 3 take it from the group before at their own edges in the same
+   shift cycle. Every group shifts or captures with the new value from the
+   shift cycle after that. The first edge of each shift clock after test_clk
+   restarts only loads these registers.
 #. Apply a group's scan_in bits after the group's rising edge and settled
    within 2.0 ns of it. A group's scan_out bits change after its rising edge
    and are valid from 8.0 ns after it until the next one.
 #. Shift for as many cycles as the longest chain has cells (1,085 at rc-4)
    to load or unload.
-#. For capture, set scan_en low one shift cycle ahead as in step 4. The
-   groups capture on their own edges, 2.5 ns apart. A path to the next
-   group (0 to 1, 1 to 2, 2 to 3, 3 to 0) has 2.5 ns and a path the other
-   way 7.5 ns. Set scan_en high one shift cycle ahead of the unload.
+#. For capture, set scan_en low as in step 4. The groups capture on their
+   own edges, 2.5 ns apart. A path to the next group (0 to 1, 1 to 2, 2 to
+   3, 3 to 0) has 2.5 ns and a path the other way 7.5 ns. Set scan_en high
+   again as in step 4 for the unload, in the next shift cycle for a single
+   capture.
 #. To leave test mode, assert core_rst_n and ahb_hresetn, stop test_clk,
    lower test_mode while core_clk is low and restart test_clk. Hold the
    resets for at least 32 core_clk and 8 fabric_clk cycles after that.

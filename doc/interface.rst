@@ -43,7 +43,7 @@ fabric_clk     in     Control clock, 500 MHz, asynchronous to core_clk
 ahb_hresetn    in     Control domain reset, active low, sampled on fabric_clk
 test_clk       in     Tester clock, 400 MHz, divided into four shift clocks
 test_mode      in     0 for functional operation, 1 for scan shift and capture
-scan_en        in     Scan enable, sampled by each shift group's own flip-flop
+scan_en        in     Scan enable, sampled by group 0 on shift_clk0
 scan_in[15:0]  in     Scan chain inputs, chain k of group g on bit 4g+k
 scan_out[15:0] out    Scan chain outputs, numbered as scan_in
 ============== ====== ======================================================
@@ -158,13 +158,15 @@ then restarts test_clk. Raising test_mode gives the clocks of groups 2 and 3
 one rising edge, because their shift clocks rest high; this happens before the
 first scan load and shifts nothing of value.
 
-Each shift group's scan enable is taken from scan_en by a flip-flop on that
-group's shift clock, so the tester changes scan_en one shift cycle (10 ns)
-ahead of the first edge that must use it. Scan outputs change after the
-rising edge of their group's shift clock. Flip-flop outputs invert along a
-chain, because the scan flip-flop has only an inverted output. The chain
-order and inversion are listed in the scan chain description that the flow
-writes.
+Group 0's scan-enable flip-flop samples scan_en on shift_clk0, and each later
+group's flip-flop takes the enable from the group before on its own shift
+clock, 2.5 ns later in the same shift cycle. The tester changes scan_en within
+2.0 ns after a rising edge of shift_clk0. The next edge of each shift clock
+loads its group's flip-flop, and the edge after that is the first to shift or
+capture with the new value. Scan outputs change after the rising edge of their
+group's shift clock. Flip-flop outputs invert along a chain, because the scan
+flip-flop has only an inverted output. The chain order and inversion are
+listed in the scan chain description that the flow writes.
 
 4 SEC-DED code
 ==============

@@ -758,14 +758,21 @@ mode is entered, and the core is reset after it is left.
 --------------------------
 
 Each group's scan enable is a flip-flop on the group's own clock, the root
-mux's output (u_test.g_group[g].scan_enable_q), that samples scan_en, ANDed
-with test_mode. In functional mode it samples scan_en on core_clk, and
-test_mode masks its output.
-It drives the scan enables of the group's flip-flops and the test enables of
-its clock gates. The tester changes scan_en one shift cycle ahead of the first
-edge that must use it, which gives each group's enable tree a whole 10 ns
-cycle. The first edge of each shift clock after test_mode rises loads this
-flip-flop, so the tester starts shifting one shift cycle later.
+mux's output (u_test.g_group[g].scan_enable_q), ANDed with test_mode. Group
+0's flip-flop samples scan_en, and the flip-flop of each later group samples
+that of the group before. In test mode the groups' edges come 2.5 ns apart in
+the order 0 to 3, so a change of scan_en passes all four flip-flops within
+one shift cycle, and scan_en is timed at group 0's flip-flop alone, against
+shift_clk0. In functional mode the four flip-flops run on core_clk and
+test_mode masks their outputs.
+
+Each flip-flop drives the scan enables of its group's flip-flops and the test
+enables of its clock gates, which gives each group's enable tree a whole 10 ns
+cycle. The tester changes scan_en within 2.0 ns after a rising edge of
+shift_clk0, the four flip-flops take it in the next shift cycle, and every
+group uses it from the cycle after that. The first edge of each shift clock
+after test_clk restarts only loads these flip-flops, so the tester starts
+shifting one shift cycle later.
 
 The three modes are set by case analysis as listed below.
 
@@ -773,14 +780,14 @@ The three modes are set by case analysis as listed below.
 Mode     test_mode scan_en Group scan enables           Clocks timed
 ======== ========= ======= ============================ ===========================================
 func     0         0       0, through the AND           core_clk, fabric_clk, test_clk (divider)
-shift    1         1       1, set at the flip-flop      test_clk, shift_clk0 to shift_clk3
-                           outputs
+shift    1         1       free in timing, 1 in use     test_clk, shift_clk0 to shift_clk3
 capture  1         free    free                         test_clk, shift_clk0 to shift_clk3, with
                                                         the shift stagger
 ======== ========= ======= ============================ ===========================================
 
-In shift mode the case value is also set at the outputs of the four scan-enable
-flip-flops, because a constant on scan_en does not pass through them.
+A constant on scan_en does not pass the scan-enable flip-flops, so shift mode
+times the group scan enables as free, as capture does. It differs from capture
+only in leaving the scan_en port untimed.
 
 While test_mode is 1 the SRAM wrappers present zero read data (section 4.3), so
 a capture cycle never loads a macro's unknown output into the chains.
@@ -1254,8 +1261,8 @@ functional port path is otherwise one wire and at most one buffer, which the
 470 ps to 1,070 ps left inside covers with the register's own setup or
 clock-to-output time and the 5% derate. The AHB ports have the largest margin.
 In test modes the 2.0 ns budget counts from the shift clock that times the
-port, and scan_en reaches only the four scan-enable flip-flops, each with a
-whole 10 ns cycle.
+port, and scan_en reaches only group 0's scan-enable flip-flop, with the rest
+of a 10 ns shift cycle.
 
 With minimum delays of 0 from the mean clock arrival, a short input path needs
 the register's hold time plus the 10 ps hold uncertainty and the skew of its

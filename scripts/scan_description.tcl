@@ -150,8 +150,10 @@ if {[llength $unchained]} {
 foreach name $unscanned {
     if {[regexp {^u_test\.divider_j} $name]} {
         set reason($name) "shift clock divider on test_clk, makes the shift clocks"
+    } elseif {[regexp {^u_test\.g_group\[0\]\.scan_enable_q} $name]} {
+        set reason($name) "scan enable of group 0, samples scan_en on the group clock (shift_clk0 in test mode)"
     } elseif {[regexp {^u_test\.g_group\[(\d)\]\.scan_enable_q} $name -> group]} {
-        set reason($name) "scan enable of group $group, samples scan_en on the group clock (shift_clk$group in test mode)"
+        set reason($name) "scan enable of group $group, takes group [expr {$group - 1}]'s enable on the group clock (shift_clk$group in test mode)"
     } else {
         error "scan_description: $name is neither scanned nor a test clock or enable register"
     }
@@ -220,19 +222,22 @@ puts $file {1. With test_mode at 0, give test_clk at least one rising edge. The 
 3. Restart test_clk at 400 MHz (2.5 ns). Its rising edges 1, 2, 3 and 4
    raise shift_clk0, shift_clk1, shift_clk2 and shift_clk3, which then repeat
    every 10 ns (100 MHz), each 2.5 ns after the one before.
-4. Set scan_en one shift cycle (10 ns) before the first edge that must shift.
-   Each group samples scan_en into its own scan-enable register on its own
-   shift clock, and the first edge of each shift clock after test_mode rises
-   only loads that register.
+4. Change scan_en within 2.0 ns after a rising edge of shift_clk0. Group 0's
+   scan-enable register takes it at the next edge of shift_clk0, and groups
+   1, 2 and 3 take it from the group before at their own edges in the same
+   shift cycle. Every group shifts or captures with the new value from the
+   shift cycle after that. The first edge of each shift clock after test_clk
+   restarts only loads these registers.
 5. Apply scan_in of a group's chains no earlier than the rising edge of the
    group's shift clock and settled within 2.0 ns of it. scan_out of a group
    changes only after the group's rising edge and is valid from 8.0 ns after
    it until the next rising edge, where it is strobed.
 6. Shift for as many shift cycles as the longest chain holds.
-7. For capture, set scan_en low one shift cycle ahead, as in step 4. The
-   groups capture on their own edges, 2.5 ns apart. A path from one group to
-   the next (0 to 1, 1 to 2, 2 to 3, 3 to 0) has 2.5 ns, and a path the other
-   way has 7.5 ns. Set scan_en high again one shift cycle ahead of the unload.
+7. For capture, set scan_en low as in step 4. The groups capture on their
+   own edges, 2.5 ns apart. A path from one group to the next (0 to 1, 1 to
+   2, 2 to 3, 3 to 0) has 2.5 ns, and a path the other way has 7.5 ns. Set
+   scan_en high again as in step 4 for the unload, in the next shift cycle
+   for a single capture.
 8. To leave test mode, assert core_rst_n and ahb_hresetn, stop test_clk and
    lower test_mode while core_clk is low, then restart test_clk and hold the
    resets for at least 32 core_clk and 8 fabric_clk cycles. Register contents

@@ -4402,8 +4402,8 @@ module wetherby_tb #(
     enter_test_mode(1);
     capture_resets(4'b0011, 10 * hold_shifts + 400, 5 * hold_shifts + 240);
 
-    // scan_en one shift cycle ahead: each group's enable register takes it
-    // on the group's next edge, and the group shifts from the edge after
+    // scan_en 1.25 ns after a shift_clk0 edge: the enable registers take it
+    // in the next shift cycle, and every group shifts from the cycle after
     do begin
       @(negedge test_clk);
     end while (test_edge % 4 != 1);
