@@ -934,9 +934,9 @@ scan_in[4g+k] to scan_out[4g+k]. A group's flip-flops are those on its clock,
 including the fabric-domain registers in group 1, and no chain crosses a group.
 The groups hold equal numbers of scan flip-flops within 0.5%, and the four
 chains of a group differ by at most one flip-flop. All 16 chains are then well
-within the required 2% of each other. With the 17,307 scan flip-flops of the
-generic synthesis of the current RTL (table below), a chain is about 1,082
-flip-flops long and a load takes about 10.8 us at 100 MHz.
+within the required 2% of each other. With the 17,966 scan flip-flops of the
+generic synthesis of the current RTL (table below), a chain is about 1,123
+flip-flops long and a load takes about 11.2 us at 100 MHz.
 
 No chain ends on the first stage of a synchronizer (stage1_q of wetherby_sync).
 In functional mode scan_out follows the last flip-flop of its chain, and a
@@ -949,8 +949,8 @@ gives 3,259, 4,225, 1,967 and 7,778 flip-flops, a spread of 135% of the mean
 (``make group-count`` on the RTL with no register moved). Each boundary
 is therefore moved by register groups and bit slices until the counts agree
 within 0.5%. The groups and their flip-flops at ``SLOTS`` = 32 are listed
-below, from one ``make group-count`` run on the RTL of the commit "Zero SRAM
-read data in test mode and copy the transmit queue's select".
+below, from one ``make group-count`` run on the RTL of the commit "Shift
+groups balanced again after the fourth write buffer entry".
 
 .. list-table::
    :header-rows: 1
@@ -965,53 +965,52 @@ read data in test mode and copy the transmit queue's select".
      - Receive unit. Channel L's write buffer entries, head select, write data,
        bank pin and crossbar registers and bank select. The chunk fields
        (generation, start bank, sequence number, tree, length) of slots 0 to
-       29.
-     - 4,339
+       24.
+     - 4,480
    * - 1
      - Middle, part of channel H
      - Slot table except the chunk fields of group 0. Scheduler, copy engines
        and read pipeline. Write buffer control. Repair tracker. Control
        registers, including the fabric-domain registers. Core reset port
-       register. Channel H's write buffer entries and head select, and bits 0
-       to 215 of its write data register.
-     - 4,324
+       register. Channel H's write buffer entries 0 to 2 and head select, and
+       bits 0 to 193 of its write data register.
+     - 4,498
    * - 2
      - Channel H, west part of the east
-     - Bits 216 to 319 of channel H's write data register, its bank pin and
-       crossbar registers and bank select. The data and check bits of every
-       transmit queue entry, the eight copies of each queue's output select
-       that choose them, the queue write pointers and the transmit credit
-       counters.
-     - 4,320
+     - Channel H's write buffer entry 3. Bits 194 to 319 of channel H's write
+       data register, its bank pin and crossbar registers and bank select.
+       Bits 0 to 547 of the data and check bits of every transmit queue entry,
+       the eight copies of each queue's output select that choose them, the
+       queue write pointers and the transmit credit counters.
+     - 4,495
    * - 3
      - East
-     - Tags, syndromes and parity bits of the transmit queue entries and the
-       copy of each queue's output select that chooses them. Queue read
-       pointers and counts. Syndrome and output registers. Copy end and egress
-       error registers.
-     - 4,324
+     - Tags, syndromes, parity bits and row bits 548 to 575 of the transmit
+       queue entries and the copy of each queue's output select that chooses
+       them. Queue read pointers and counts. Syndrome and output registers.
+       Copy end and egress error registers.
+     - 4,493
    * - Spread
      -
      - (max − min) / mean
-     - 0.44%
+     - 0.40%
 
 Each group also holds the two stages of its core reset pipeline. ``make
 group-count`` synthesizes the RTL with Yosys (``synth -flatten``, generic
 cells) and traces each flip-flop's clock through clock gates, buffers and
 inverters to its group's root mux. The same script counts the netlist of
-``make synth`` (``make group-count GROUP_NETLIST=<results>/1_2_yosys.v``),
-which has not been run on this RTL. On the RTL of run place-8 the two counts
-differed by two fabric-domain flip-flops of group 1 (106 and 104), which the
-flow's synthesis removes. The script fails on a clock it cannot trace to a
+``make synth`` (``make group-count GROUP_NETLIST=<results>/1_2_yosys.v``).
+On the current RTL the two counts differ by two fabric-domain flip-flops of
+group 1 (106 and 104), which the flow's synthesis removes. The script fails on a clock it cannot trace to a
 root mux (``make group-count-negative``).
 
-Two localparams of the top module set the fine step at the boundaries between
-groups 0 and 1 and between groups 1 and 2. ``LOW_SLOTS`` (30) is the number of
-slots whose chunk fields are in group 0, in steps of 36 flip-flops.
-``HIGH_SPLIT`` (216) is the number of bits of channel H's write data register
-in group 1, in steps of one. The boundary between groups 2 and 3 lies at the
-field boundary of the transmit queue entries (``WRITE_WIDTH`` of
-wetherby_skid_buffer). The values are set for ``SLOTS`` = 32 and are set again
+Four localparams of the top module set the boundaries between the groups.
+``LOW_SLOTS`` (25) is the number of slots whose chunk fields are in group 0,
+in steps of 36 flip-flops. ``HIGH_ENTRIES`` (3) is the number of channel H's
+write buffer entries in group 1, in steps of 320. ``HIGH_SPLIT`` (194) is the
+number of bits of channel H's write data register in group 1, in steps of
+one. ``QUEUE_SPLIT`` (548) is the number of row bits of each transmit queue
+entry in group 2, in steps of six (``WRITE_WIDTH`` of wetherby_skid_buffer). The values are set for ``SLOTS`` = 32 and are set again
 from the counts after any change to the RTL or to ``SLOTS``.
 
 Each group is a contiguous region only if placement keeps the moved registers
