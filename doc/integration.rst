@@ -20,6 +20,14 @@ on.
 An uncorrectable lane leaves a transmit port with its check bits as stored, so
 that the receiver of the copy also decodes it as uncorrectable.
 
+These notes describe the RTL of release 1.1. Its layout has not ended, so
+the sign-off figures, pin positions and views below are those of release 1.0
+(commit 6e954ad), whose RTL marks an over-length chunk bad only at its tlast,
+regenerates the check bits of an uncorrectable lane, lets a full write buffer
+take a bank from a transmit port, gives an owed replay no precedence over
+first copies when a port takes a copy alone, and samples scan_en in every
+shift group.
+
 The sign-off figures below come from run rc-4, ``make signoff`` in a clean
 clone at commit 6e954ad, on the final database of the flow variant
 base-trim (the routed design after its ECO stage). The build folder of that

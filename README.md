@@ -18,7 +18,27 @@ across the north of the middle, the control registers (pink) in the middle,
 and the transmit unit (brown) in the east and reaching into the middle. Grey
 cells are logic that synthesis no longer names by unit, and fill.
 
-**Release 1.0. The design is signed off.** Release 1.0 is the commit
+**Release 1.1 is not yet laid out or signed off.** The current commit holds
+the RTL, constraint and sign-off changes of release 1.1 on top of release
+1.0. An owed replay goes ahead of every first copy. Writes no longer take a
+bank from a transmit port: the write buffer holds four beats and rx_tready
+falls, also within a chunk, while the buffer could not take the beats on
+their way from the port, so fanouts three and four keep their rate with
+short chunks. A chunk is marked bad at its first beat beyond its length or
+its slot. An uncorrectable lane leaves with its check bits as stored.
+scan_en is sampled by group 0 alone and passed group to group through timed
+registers, with one window after shift_clk0. The functional power and IR
+drop are taken over the workload run's full-rate window. The bench has a
+check for each of these faults, which failed on the release 1.0 RTL, and
+passes (`make bench`, and `make bench-seeds` with 0 of 300 runs failed).
+The layout run of release 1.1, rc-6 (`make signoff HANDOFF_RUN=rc-6` on a
+clean clone of the commit "Documents: the scan_en window relative to
+shift_clk0 and the chained scan-enable registers", from an empty build
+folder), had not ended when this was written. Until a layout of the current
+RTL ends SIGNOFF PASS, the layout, sign-off results, figures and hand-off
+views below are release 1.0's, which does not have these changes.
+
+**Release 1.0 is signed off.** Release 1.0 is the commit
 "trim-4: the trim step as committed, run whole on rc-3's repair-step
 result, ..." (6e954ad). Run rc-4 is `make signoff` on a clean clone of that
 commit: the `signoff` command ended **SIGNOFF PASS** (29 checks passed, none
@@ -171,9 +191,25 @@ yet:
 - The test-mode check of run `resets` allows up to six beats with data per
   port after test mode is entered, a bound reasoned from the port credits
   and not given by the specification (four were seen).
-- The fanout three and four figures read 666 or 667 and 500 over seeds 1 to 25,
-  and the fanout four figure has no margin: a seed that loses one beat in
-  8,000 cycles reads 499.
+- With the release 1.1 RTL the fanout three and four figures read 667 and
+  500 over seeds 1 to 25 (`make bench-seeds`), with 0 to 3 first-copy beats
+  lost in the 8,000-cycle windows. The fanout four figure still has no
+  rounding margin above 500: it reads 499 once 17 beats are lost.
+- At `SLOTS` = 128 (`make bench-slots`, seeds 1 to 8) the figures read 666
+  and 500, but at fanout three with random lengths the ports send 15,986 to
+  15,992 first-copy beats in the 8,000-cycle window, short of twice the
+  cycles less one slot (15,992 with B = 8) in seven of the eight seeds. The
+  losses are row clashes when both ports take copies in the same cycle and
+  every candidate starts in one bank. The Specification's runs hold that
+  bound only over their shorter windows, which pass. At `SLOTS` = 32 and 64
+  the windows lose at most 3 and 6 beats.
+- The fault 1 check (run `events`) allows the replay to be the second copy
+  that the ready port starts, a bound with about two cycles of margin over
+  the pipeline the documents describe.
+- No committed test observes that all four shift groups switch scan enable
+  in the same shift cycle. The shift simulation changes scan_en where the
+  old and new RTL behave alike; the chained registers rest on the RTL, their
+  timed paths and a simulation that is not kept.
 - The comment on PORT_CREDITS in `rtl/wetherby_pkg.sv` still names a skid
   register, which the two output registers replaced.
 - The ECO's second setup round is meant to stop after 150 iterations, but in
