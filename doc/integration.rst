@@ -18,7 +18,9 @@ beats than its length or its slot is marked bad at the first beat beyond
 either. It is counted in BAD_CHUNKS then, and its events are dropped from then
 on.
 An uncorrectable lane leaves a transmit port with its check bits as stored, so
-that the receiver of the copy also decodes it as uncorrectable.
+that the receiver of the copy also decodes it as uncorrectable. rx_tready can
+also fall within a chunk while received beats wait for a buffer bank that a
+transmit port is reading (Wetherby-RFE Interface Description, section 5.1).
 
 These notes describe the RTL of release 1.1. Its layout has not ended, so
 the sign-off figures, pin positions and views below are those of release 1.0

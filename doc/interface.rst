@@ -210,6 +210,14 @@ that has begun is always received to its end. Each cycle the receive port
 accepts at most one beat. With the default ``SLOTS`` of 32, a slot holds 32
 beats (2 KB).
 
+rx_tready can also be low before or within a chunk while received beats wait
+inside the block for a buffer bank. A beat waits only when a transmit port
+reads the bank that its write needs in the same cycle, and each such wait
+costs the receive port at most one cycle (Wetherby-RFE Specification, section
+4.2). With both transmit ports always ready and no replay owed, this happens
+in steady state only at fanouts above two, where the ports and not the
+receive port set the rate, and not at fanouts one and two.
+
 rx_tready before a first beat is decided one cycle ahead from the count of
 unallocated slots, which must exceed the first beats accepted and not yet
 allocated, including one that may be accepted in the current cycle. With
@@ -271,9 +279,22 @@ Event           Outcome
 Acknowledge     The child is no longer pending, and any copy owed to it is
                 cancelled. A copy already being sent ends normally.
 NACK            A replay copy is owed to the child, unless a copy is already
-                owed or being sent, in which case nothing changes. Replays are
-                started ahead of first copies.
+                owed or being sent, in which case nothing changes.
 =============== ===========================================================
+
+A port that is ready for a copy takes an offered replay before any first
+copy. Replays are offered one at a time, lowest slot first and, within a slot,
+lowest child first. While no other replay is owed, a replay is offered at
+the latest from the fifth rising edge after its NACK's handshake, two edges
+after the NACK takes effect. Until then, ready ports take first copies, at
+most one per port per cycle, so up to four first copies can be handed out
+after the NACK takes effect and before its replay is offered. When both ports
+are ready in the cycle of the offer, port 0 takes the replay and port 1 can
+take a first copy in the same cycle. A replay that waits for other replays
+also lets first copies start between them. In the cycle after a replay is
+handed to a port only a replay of a lower slot can be offered, the next
+replay of the same slot can be offered two cycles after the hand-out, and a
+replay of a higher slot four cycles after it.
 
 An event is matched to its chunk by slot, generation and sequence bits only,
 so an event that is delayed until its slot has been allocated 256 more times

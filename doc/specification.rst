@@ -75,7 +75,7 @@ any synthesis.
    * - Chunk buffer
      - u_buffer
      - Four banks of two 256x256 data macros and one 256x64 check macro,
-       write registers, write buffer, bank control
+       write registers, four-beat write buffer, bank control
      - 2,500
      - 5,500
    * - Slot table
@@ -223,25 +223,35 @@ A bank is single-ported. In one cycle it performs one access, a read or a
 write, on its three macros together. Each cycle the banks are granted in this
 order:
 
-1. When the write buffer holds three beats, its oldest beat is written.
-2. The two transmit ports take the banks of their next reads. Priority between
+1. The two transmit ports take the banks of their next reads. Priority between
    the ports alternates every cycle. When both ports want the same row of the
    same bank, one read loads both crossbar registers. When they want different
    rows of the same bank, the port without priority issues no read in that
    cycle.
-3. The oldest beat in the write buffer is written if its bank is still free.
+2. The oldest beat in the write buffer is written if its bank is still free.
 
 A received beat that finds its bank free is written without delay. Otherwise it
-waits in the write buffer, which holds up to three beats. Each channel holds
-the buffer for its half of the row, and the two halves move together. Because a
-full buffer is always served and at most one beat arrives per cycle, the buffer
-never overflows and the receive port never waits for it.
+waits in the write buffer, which holds up to four beats (``WRITE_DEPTH``). Each
+channel holds the buffer for its half of the row, and the two halves move
+together. A write never takes a bank from a transmit port, so the receive port
+waits instead. rx_tready for the next cycle is high only while the beats in the
+buffer and the beats on their way to it number fewer than four. The beats on
+their way are the one at the buffer's input (from the ingress register), the
+one in the receive input register and the one that rx_tready may admit in the
+current cycle. Each of them reaches the buffer without another check, so the
+buffer never overflows (model write_buffer, section 14.2). While a beat
+arrives in every cycle, three are on their way, and rx_tready is low in the
+second cycle after a write waits. Each write that waits costs the receive port
+at most one cycle.
 
 The write stream and the read stream of each port each move one bank per cycle
 while they run. Two streams that are in different banks in one cycle therefore
 stay apart, and a conflict costs one stream one cycle, after which it runs one
-bank behind. At fanouts above two the transmit ports are the bottleneck, and
-the write gives way to them until the buffer is full. The check macros of banks
+bank behind. At fanouts above two the transmit ports are the bottleneck and the
+write always gives way to them. The receive port needs only 2/F of its cycles
+there, so the cycles that waiting writes take from it are spare. At fanouts one
+and two with both ports ready, the reads stay clear of the write and the buffer
+stays empty in steady state (section 14.2). The check macros of banks
 0 and 2 face channel L and those of banks 1 and 3 face channel H. Each channel
 selects between its two check macros for each port, and the east region selects
 between the channels.
@@ -266,10 +276,11 @@ next bank and replay flag of the copy whose reads it issues, with its own count
 of written beats not yet read and a flag for the end of writing. Copies are
 offered to the engines in this order:
 
-1. Replays. The lowest slot that owes a replay is found from the slot state
-   and registered, and in the next cycle it offers its lowest child that is
-   owed a replay. A replay is owed only after a copy of the chunk has ended,
-   so its chunk is fully written.
+1. Replays, one at a time. The lowest slot that owes a replay is found from
+   the slot state and registered, and in the next cycle its lowest child that
+   is owed a replay, less one handed out in the previous cycle, forms the
+   replay candidate. A replay is owed only after a copy of the chunk has
+   ended, so its chunk is fully written.
 2. First copies, in the allocation order of their chunks. The scheduler keeps
    the allocated chunks that still owe first copies in an order list, and the
    three oldest entries each offer their three lowest children that are owed
@@ -282,27 +293,47 @@ that cycle, is withdrawn as it is registered. A copy handed out in the
 previous cycle is masked out of the owed bits until the slot table has taken
 its start.
 
-A port is ready for a copy while its engine is idle or on the last beat of its
-copy, and its next register is empty. A ready port takes the first offered
-copy whose read stream starts neither in the bank that the other port reads
-next nor in the bank after the write buffer's head, and the first offered copy
-if there is none. A read stream starts in the chunk's start bank and moves one
-bank per cycle, so two streams that start apart never collide. Two streams in
-the same bank with different rows collide in every cycle until one port loses
-a cycle, and at odd fanouts with mixed chunk lengths the copy starts of one
-port kept landing on the other port's stream (Wetherby-RFE Design Review, case
-S3). The write stream also moves one bank per cycle while it runs, and its
-head reaches the bank after its current one in the cycle of the new copy's
-first read. When the buffer is full that write goes ahead of the ports, so a
-copy that started there lost its first cycle. With the bank-stream rule alone,
-fanouts 3 and 4 with random lengths lost 0.2% and 0.1% of port cycles, mostly
-to such writes (section 14.2).
+A NACK sets its child's owed bit at the end of the cycle in which it is
+applied (section 7). The slot is registered as the replay slot at the end of
+the next cycle, and the replay candidate at the end of the cycle after, so the
+replay is offered from the third cycle after the one in which the NACK is
+applied. It is offered a cycle sooner when its slot is already the registered
+replay slot, which slot 0 is while no replay is owed. A replay waits for the
+replays of lower slots and of lower children of its own slot. In the cycle
+after a replay is handed out, only a replay of a lower slot can be offered.
+The next child of the same slot can be offered two cycles after the hand-out,
+and a replay of a higher slot four cycles after it, once the slot table has
+taken the start and cleared the owed bit.
 
-When both ports are ready in the same cycle, they share the first offered
-chunk if it offers two copies, and each row is then read once for both ports.
-Otherwise the second port takes a later candidate, preferring one whose stream
-starts in another bank. Copies go to whichever port is ready, which spreads the
-copies of one chunk over both ports.
+A port is ready for a copy while its engine is idle or on the last beat of its
+copy, and its next register is empty. A ready port takes the replay candidate
+whenever it is offered. Otherwise it takes the first offered copy whose read
+stream starts neither in the bank that the other port reads next nor in the
+bank after the write buffer's head, then the first whose stream starts clear
+of the other port's alone, and the first offered copy if there is none. A read
+stream starts in the chunk's start bank and moves one bank per cycle, so two
+streams that start apart never collide. Two streams in the same bank with
+different rows collide in every cycle until one port loses a cycle, and at odd
+fanouts with mixed chunk lengths the copy starts of one port kept landing on
+the other port's stream (Wetherby-RFE Design Review, case S3). The write
+stream also moves one bank per cycle while it runs, and its head reaches the
+bank after its current one in the cycle of the new copy's first read, so a
+copy that starts there makes the write wait (section 4.2). The other port's
+stream comes first, because a clash costs a port cycle and a write that waits
+costs at most one receive cycle, which is spare above fanout two.
+
+When both ports are ready in the same cycle, port 0 takes the first offered
+candidate, which is the replay whenever one is offered. Port 1 takes another
+child of the same chunk if one is offered, and each row is then read once for
+both ports. Otherwise it takes a later candidate, preferring one whose stream
+starts in another bank. A replay and a first copy can therefore start in the
+same cycle. Copies go to whichever port is ready, which spreads the copies of
+one chunk over both ports.
+
+Until a replay is offered, and in the cycles between replays, ready ports take
+first copies, each port at most one a cycle. The first copies that can start
+while a replay is owed are counted in Wetherby-RFE Interface Description,
+section 5.3.
 
 A copy handed out in a cycle is loaded into the copy engine at the end of that
 cycle, or into the engine's next register when the engine's last read has not
@@ -406,6 +437,8 @@ the unallocated slots. The count must exceed the first beats that have been
 taken and are not yet allocated, including one that rx_tready may take in the
 current cycle. The candidate is therefore always an unallocated slot when a
 first beat is allocated, and it is the lowest unallocated slot of that cycle.
+rx_tready is also held low, within a chunk as before its first beat, while
+the write buffer lacks room (section 4.2).
 
 A slot is freed in a cycle in which its registered state shows all of the
 following:
@@ -1378,21 +1411,22 @@ odd_fanout and one_beat at each.
 -------------------
 
 The ordering and replay rules of the slot table and repair tracker are
-checked in two Murphi models. The message model (``model/messages.m``)
-covers the copies and events between the engine and its children, and does
-not depend on the pipeline timing. The slot-table cycle model
-(``model/slot_table.m``) covers the slot table, the receive and allocation
-registers, the scheduler's candidate and copy-start registers, the copy
-engines, the read pipeline and the event validation cycle by cycle, as the
-RTL has them after its timing changes. Both are
-run by ``make model``, which translates each with rumur (4 threads, deadlock
-detection ``stuck``, symmetry reduction off), compiles the verifier with
-``cc -O2 -mcx16`` and runs it with a time-out of 300 s. The target fails on
-any error, crash or time-out, and on a variant run that does not report its
-expected failure. Both models merge equivalent states themselves after every
-step: the copy engines and ports are sorted, the two children are swapped
-where that gives a smaller state, and chunk identities or generations are
-renumbered.
+checked in two Murphi models, and the room rule of rx_tready in a third. The
+message model (``model/messages.m``) covers the copies and events between the
+engine and its children, and does not depend on the pipeline timing. The
+slot-table cycle model (``model/slot_table.m``) covers the slot table, the
+receive and allocation registers, the scheduler's candidate and copy-start
+registers, the copy engines, the read pipeline and the event validation cycle
+by cycle, as the RTL has them after its timing changes. The write-buffer
+model (``model/write_buffer.m``) covers the receive pipeline and the write
+buffer's count. All three are run by ``make model``, which translates each
+with rumur (4 threads, deadlock detection ``stuck``, symmetry reduction off),
+compiles the verifier with ``cc -O2 -mcx16`` and runs it with a time-out of
+300 s. The target fails on any error, crash or time-out, and on a variant run
+that does not report its expected failure. The message and slot-table models
+merge equivalent states themselves after every step: the copy engines and
+ports are sorted, the two children are swapped where that gives a smaller
+state, and chunk identities or generations are renumbered.
 
 Message model
 ~~~~~~~~~~~~~
@@ -1510,29 +1544,32 @@ Each run sends an event beat only when one of the two before it was empty.
 Results
 ~~~~~~~
 
-The results of one ``make model`` run on a 15-thread machine shared with
-other jobs are listed below. The whole target took 7 min 21 s. The state
-counts and traces of the variant runs can change from run to run, because
-the verifier's threads find the first error in a different order.
+The results of one ``make model`` run on the models of this revision, with
+its 4 verifier threads on a machine shared with other jobs, are listed below.
+The whole target took 10 min 0 s. The state counts and traces of the variant
+runs can change from run to run, because the verifier's threads find the
+first error in a different order.
 
 =================================== ========== ======== ==============================================
 Run                                 States     Time (s) Result
 =================================== ========== ======== ==============================================
-messages                            2,077,873  127      pass
-messages_no_drain                   43,546     1        stale event applied to a later chunk
-messages_no_horizon                 64,436     0        stale event applied to a later chunk
-slot_table                          389,647    15       pass
-slot_table_one_chunk                1,232,676  52       pass
-slot_table_replays                  1,967,300  72       pass
-slot_table_no_candidate_skip        76         0        allocation finds no free slot
-slot_table_no_ready_claim           297        0        allocation finds no free slot
-slot_table_no_start_term            6,181      1        beat in flight belongs to a live slot
-slot_table_no_start_term_damage     26,165     1        copy carries data of another chunk
-slot_table_no_pipeline_term         1,774      0        beat in flight belongs to a live slot
-slot_table_no_pipeline_term_damage  1,001,252  16       egress error marks another chunk
-slot_table_no_ack_withdraw          4,205      0        copy engine holds a live slot
-slot_table_no_event_forward         28,601     0        applied event finds no pending child
-slot_table_short_drain              90         0        engine does not drain
+messages                            2,077,873  167      pass
+messages_no_drain                   38,217     0        stale event applied to a later chunk
+messages_no_horizon                 60,572     0        stale event applied to a later chunk
+slot_table                          389,647    18       pass
+slot_table_one_chunk                1,232,676  70       pass
+slot_table_replays                  1,967,300  102      pass
+slot_table_no_candidate_skip        140        0        allocation finds no free slot
+slot_table_no_ready_claim           374        0        allocation finds no free slot
+slot_table_no_start_term            6,693      0        beat in flight belongs to a live slot
+slot_table_no_start_term_damage     19,190     1        copy carries data of another chunk
+slot_table_no_pipeline_term         9,095      0        beat in flight belongs to a live slot
+slot_table_no_pipeline_term_damage  983,222    18       egress error marks another chunk
+slot_table_no_ack_withdraw          2,873      0        copy engine holds a live slot
+slot_table_no_event_forward         364,746    9        applied event finds no pending child
+slot_table_short_drain              84         0        engine does not drain
+write_buffer                        56         0        pass
+write_buffer_no_ready_term          64         0        write buffer overflows
 =================================== ========== ======== ==============================================
 
 Each variant run switches off one rule of the design, or shortens the drain
@@ -1555,6 +1592,7 @@ slot_table_no_pipeline_term_damage as above, and OWNERSHIP_CHECK false
 slot_table_no_ack_withdraw         one_chunk, ACK_WITHDRAW false, DRAIN_CHECK false
 slot_table_no_event_forward        EVENT_FORWARD false, DRAIN_CHECK false
 slot_table_short_drain             DRAIN_CYCLES 20
+write_buffer_no_ready_term         READY_TERM false
 ================================== ========================================================
 
 CANDIDATE_SKIP false lets the candidate be the slot that is being allocated,
@@ -1564,7 +1602,8 @@ from the free condition, and PIPELINE_TERM false ends a copy at the grant of
 its last read instead of the cycle after its handshake. ACK_WITHDRAW false
 keeps a candidate whose child is acknowledged as it is registered, and
 EVENT_FORWARD false stops an acknowledge being applied from hiding its child
-in validation stage 2.
+in validation stage 2. READY_TERM false leaves the beat that rx_tready may
+admit in the current cycle out of the beats on their way to the write buffer.
 
 All traced runs except slot_table_no_start_term_damage have CANONICAL_FORM
 false, so that their traces show states as the design holds them. The
@@ -1608,6 +1647,18 @@ uncorrectable lane at ingress is allocated slot 0 in cycle 3, so its pending
 bits are loaded clear in cycle 4; port 1 is handed its copy in cycle 6, the
 read is granted in cycle 7 and ends the copy, and slot 0 is freed in cycle 8
 while the beat is in the macro stage.
+
+Write-buffer model
+~~~~~~~~~~~~~~~~~~
+
+The write-buffer model follows wetherby_receive and the write buffer's count
+register by register: rx_tready, the registered rx_tvalid and rx_tready of
+the input register, the ingress valid bit and the count, with ``WRITE_DEPTH``
+= 4. Each cycle the environment chooses rx_tvalid, whether enable and the
+slots let rx_tready rise, and whether the buffer's head gets its bank, which a
+transmit port can refuse it in any cycle. The model checks that the buffer
+never overflows. Every beat is a written beat, so the dropped beats beyond a
+slot, which need no bank, are left out.
 
 Decisions
 ~~~~~~~~~
@@ -1664,8 +1715,10 @@ configuration given above:
 - more than one credit per port, so the transmit queue and the second output
   register never hold a beat;
 - bank identities: arbitration is replaced by a read that may lose its bank
-  when both ports request and a write that may wait while a read is granted,
-  and the write buffer never fills;
+  when both ports request and a write that may wait while a read is granted;
+- the room rule of rx_tready: with two slots and one-beat chunks the count of
+  unallocated slots already holds rx_tready low whenever the rule would, and
+  the write buffer never holds more than two beats;
 - the scheduler's order (replays first, the order list, the bank-stream rule
   and the two-cycle search for the replay slot), which is replaced by a free
   choice among the copies whose owed bit was set in the previous cycle; this
@@ -1685,70 +1738,87 @@ child and the counters. ``make model-test`` runs its tests.
 
 The same file holds a cycle estimate of the bank and port schedule as the RTL
 runs it at 32 slots. It has four single-ported banks with the start-bank
-mapping, a three-beat write buffer that writes ahead of the ports when it is
-full and a beat arrives, two ports that take their banks first with
-alternating priority, and one read feeding both ports on a shared row. A
-port chooses its next copy in the cycle before that copy's first read, from
-the three oldest chunks that owe first copies, each offering up to three
-children as they were registered a cycle earlier. Receive is always valid,
-both ports are always ready and every child acknowledges at once.
+mapping, the four-beat write buffer of section 4.2, which writes only to a
+bank that no port reads, and rx_tready held for room from the beats in the
+buffer and the three on their way to it. A beat reaches the buffer two cycles
+after its handshake. Two ports take their banks first with alternating
+priority, and one read feeds both ports on a shared row. A port chooses its
+next copy in the cycle before that copy's first read, from the three oldest
+chunks that owe first copies, each offering up to three children as they were
+registered a cycle earlier. Receive is always valid, both ports are always
+ready and every child acknowledges at once, so no replay is owed.
 
 Up to fanout two the estimate is receive beats per cycle over 18,000 cycles
 after 2,000 cycles of warm-up. Above fanout two it is the beats sent by both
 ports divided by the fanout, per cycle, over 18,000 cycles from the first
-allocation that finds no free slot. A target counts as reached when the
-estimate is within 0.0005 of it, because one beat in the window is 0.00006.
-The estimates with the scheduler's rule of section 5, from
-``python3 model/wetherby_model.py``, are given below.
+cycle in which a first beat waits for a slot or for room. A target counts as
+reached when the estimate is within 0.0005 of it, because one beat in the
+window is 0.00006. The estimates with the scheduler's rule of section 5, from
+``python3 model/wetherby_model.py``, are given below ("1 to 3" is random
+lengths of one to three beats, "random" one beat to the slot size).
 
 ====== ============ ======== ======== =======
 Fanout Lengths      Target   Estimate Reached
 ====== ============ ======== ======== =======
-1      1, 5, random 1.0000   1.0000   yes
-2      1, 5, random 1.0000   1.0000   yes
-3      1            0.6667   0.6666   yes
-3      5            0.6667   0.6667   yes
-3      4 and 3      0.6667   0.6666   yes
-3      random       0.6667   0.6665   yes
-4      1, 5         0.5000   0.5000   yes
-4      random       0.5000   0.4998   yes
-8      1, 5         0.2500   0.2500   yes
-8      random       0.2500   0.2498   yes
+1, 2   1, 5, 1 to 3 1.0000   1.0000   yes
+       and random
+3      1, 5         0.6667   0.6667   yes
+3      4 and 3      0.6667   0.6667   yes
+3      1 to 3       0.6667   0.6666   yes
+3      random       0.6667   0.6666   yes
+4      all          0.5000   0.5000   yes
+8      all          0.2500   0.2500   yes
 ====== ============ ======== ======== =======
+
+At fanouts one and two no beat waits in the write buffer and rx_tready is
+never held for room, in any cycle of 8,000 from the start of traffic, for
+every length pattern above.
 
 The sign-off figures at fanouts 3 and 4 with random lengths are the same
 ratio per 1,000 cycles, rounded to the nearest integer, with bounds of 666
 and 500. The table below gives them over 40,000 cycles for length seeds 1
-to 3, with the port reads that lost their bank to a write and to the other
-port, for each copy choice of ``--rule``. The rule ``oldest`` takes the first
-offered copy, ``stream`` adds the bank-stream rule, and ``write`` is the rule
-of section 5.
+to 3, with the port cycles that sent no beat (missed) and the cycles in which
+rx_tready was held for room, for each copy choice of ``--rule``. The rule
+``oldest`` takes the first offered copy, ``stream`` adds the bank-stream
+rule, ``clear`` avoids the write buffer's head as well and otherwise takes the
+first offered copy, and ``write`` is the rule of section 5. ``--writes force``
+runs the ``write`` rule on a three-beat buffer whose oldest beat is written
+ahead of the ports when it is full and a beat arrives, with rx_tready never
+held for room. Every missed cycle of the other rows is a read that lost its
+bank to the other port.
 
-====== ====== ============== ============= ============
-Rule   Fanout Per kcycle     Lost to write Lost to port
-====== ====== ============== ============= ============
-oldest 3      661.3 to 661.7 138 to 162    459 to 484
-oldest 4      499.0 to 499.2 40 to 56      82 to 106
-stream 3      665.2 to 665.4 107 to 126    43 to 50
-stream 4      499.5 to 499.6 50 to 70      9 to 12
-write  3      666.4 to 666.5 4 to 9        12 to 21
-write  4      499.9          7 to 10       4 to 11
-====== ====== ============== ============= ============
+====== ====== ============== ============== ================== ============== ============
+Rule   Fanout Missed, 1 to 3 Held, 1 to 3   Per kcycle, random Missed, random Held, random
+====== ====== ============== ============== ================== ============== ============
+oldest 3      0              3,051 to 3,207 663.0 to 663.1     425 to 445     963 to 978
+oldest 4      0              1,138 to 1,244 499.5 to 499.6     70 to 78       532 to 566
+stream 3      0              3,051 to 3,207 666.6              8 to 10        819 to 898
+stream 4      0              1,138 to 1,244 500.0              0              533 to 635
+clear  3      32 to 47       2,258 to 2,391 666.5 to 666.6     13 to 15       429 to 470
+clear  4      39 to 68       1,507 to 1,615 500.0              1 to 7         436 to 530
+write  3      6 to 9         2,206 to 2,394 666.6              5 to 11        432 to 510
+write  4      0              1,195 to 1,205 500.0              1              441 to 530
+force  3      264 to 294     0              666.5 to 666.6     9 to 22        0
+force  4      176 to 236     0              499.9 to 500.0     8 to 16        0
+====== ====== ============== ============== ================== ============== ============
 
-With the bank-stream rule alone, fanout 3 misses its bound and fanout 4 is
-rounded to 499 or 500 over windows of 8,000 cycles, depending on the seed.
-Most of its lost reads go to writes that the full buffer forces ahead of the
-ports. The ports of one chunk
-start together only when both are ready in the same cycle, and a chunk
-offers only three children, so at fanout 4 with short chunks the ports fall
-out of step and choose alone. With the write rule the remaining loss is 0.1
-to 0.2 per 1,000 cycles, most of it between the ports. Copies handed to both
-ports in one cycle do not take the write into account, and a port takes a
-colliding copy when no offered copy is clear of both streams. The reference
-model's tests require the bound for seeds 1 to 3 over windows of 8,000
-cycles, and check that the bank-stream rule alone misses it at fanout 3.
-Without the bank-stream rule, lengths alternating 4 and 3 at fanout 3 give
-0.6562 (``--rule oldest``).
+Over windows of 8,000 cycles the ``write`` rule misses 0 to 4 port cycles at
+fanout 3 and 0 to 2 at fanout 4, for both length patterns and length seeds 1
+to 20. Runs odd_fanout and fanouts of the bench on the RTL of this revision,
+at the default seed and seeds 1 to 6, lost 0 to 3 and 0 to 1 beats in their
+8,000-cycle windows, for lengths of one to three beats and random lengths
+alike. In the ``force`` rows most missed cycles are reads that a forced write
+deferred (257 to 280 and 172 to 221 with lengths of one to three beats).
+Without the bank-stream rule, random lengths at fanout 3 miss the bound, and
+lengths alternating 4 and 3 at fanout 3 give 0.6563. Without the fallback to
+a copy clear of the other port alone, a port whose offered copies all meet
+the write takes the oldest and clashes with the other port. The write term
+halves the cycles in which rx_tready is held for room, but with lengths of one
+to three beats at fanout 3 it misses 6 to 9 port cycles that the bank-stream
+rule alone does not. The reference model's tests require the bound for seeds
+1 to 3 over windows of 8,000 cycles, at most 5 missed cycles in each such
+window and an empty write buffer at fanouts one and two, and check each of
+the comparisons above.
 
 14.3 Other checks
 -----------------

@@ -1,5 +1,5 @@
 # ==============================================================================
-# model.mk    Murphi model checks of the event protocol and slot table
+# model.mk    Murphi model checks of events, slot table and write buffer
 # ==============================================================================
 
 MODEL_DIR     := $(BUILD)/model
@@ -51,8 +51,9 @@ endef
 # The slot-table model is checked in three configurations, each within the
 # time limit: two chunks without NACKs, one chunk at a time with every
 # freedom and two NACKs per child, and two chunks with one NACK per child and
-# a quiet environment. The variant runs switch off one rule of the design each
-# and must find its hazard. Readable traces need the canonical form off, and
+# a quiet environment. The write-buffer model checks the room rule of
+# rx_tready. The variant runs switch off one rule of the design each and must
+# find its hazard. Readable traces need the canonical form off, and
 # the drain and ownership checks are switched off where a later check is to
 # fail first.
 TRACE    := CANONICAL_FORM=false
@@ -78,6 +79,8 @@ model: model-tools
 	$(call model_run,slot_table_no_ack_withdraw,slot_table,$(ONE) ACK_WITHDRAW=false $(NO_DRAIN) $(TRACE),copy engine holds a live slot)
 	$(call model_run,slot_table_no_event_forward,slot_table,EVENT_FORWARD=false $(NO_DRAIN) $(TRACE),applied event finds no pending child)
 	$(call model_run,slot_table_short_drain,slot_table,DRAIN_CYCLES=20,engine does not drain)
+	$(call model_run,write_buffer,write_buffer,,)
+	$(call model_run,write_buffer_no_ready_term,write_buffer,READY_TERM=false,write buffer overflows)
 
 # rumur is a Debian package; it is installed here when missing.
 model-tools:

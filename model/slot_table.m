@@ -12,7 +12,9 @@ const
   GENERATION_COUNT : 3;
 
   -- Chunks are one beat long, so a slot never has more than one beat in the
-  -- write buffer.
+  -- write buffer. With two slots the count of unallocated slots holds
+  -- rx_tready low whenever the room left in the write buffer would, so the
+  -- room rule is left out here.
   WRITE_DEPTH      : 2;
 
   -- Terms of the free condition: a copy start on its way from the scheduler

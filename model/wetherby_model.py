@@ -365,16 +365,19 @@ class Engine:
 # Throughput estimator
 # ------------------------------------------------------------------------------
 # Cycle model of the bank and port schedule as the RTL runs it: four
-# single-ported banks, a three-beat write buffer whose head is the arriving
-# beat when it is empty and which writes ahead of the ports when it is full
-# and a beat arrives, two ports that take their banks first with alternating
-# priority, and one read feeding both ports on a shared row. A port chooses
-# its next copy in the cycle before that copy's first read, among the three
-# oldest chunks that owe first copies. Each of them offers up to three
-# children as the scheduler registered them a cycle earlier, less those
-# handed out in that cycle. Receive is always valid, both transmit ports are
-# always ready and every child acknowledges at once.
-WRITE_BUFFER      = 3
+# single-ported banks, a four-beat write buffer whose head is the arriving
+# beat when it is empty and which writes only to a bank that no port reads,
+# two ports that take their banks first with alternating priority, and one
+# read feeding both ports on a shared row. A beat reaches the buffer two
+# cycles after its handshake, through the input and ingress registers, and
+# rx_tready is held low while the buffer could not take every beat on its way
+# and the next one. A port chooses its next copy in the cycle before that
+# copy's first read, among the three oldest chunks that owe first copies.
+# Each of them offers up to three children as the scheduler registered them a
+# cycle earlier, less those handed out in that cycle. Receive is always
+# valid, both transmit ports are always ready and every child acknowledges at
+# once.
+WRITE_DEPTH       = 4
 WRITE_DELAY       = 2
 EGRESS_DELAY      = 3
 LOOKAHEAD         = 3
@@ -384,9 +387,19 @@ SLOTS             = 32
 # Copy choice of a port that is ready alone
 #   oldest   first candidate
 #   stream   first candidate that does not start in the other port's next bank
-#   write    first candidate that starts in neither the other port's next
-#            bank nor the bank after the write buffer's head
-RULES             = ("oldest", "stream", "write")
+#   clear    first candidate that starts in neither the other port's next
+#            bank nor the bank after the write buffer's head, else the first
+#   write    as clear, but falling back to the first candidate that keeps out
+#            of the other port's next bank (the RTL's rule)
+RULES             = ("oldest", "stream", "clear", "write")
+
+# Write arbitration
+#   wait     writes never take a bank from a port, and receive waits for room
+#            in the buffer (the RTL's arbitration)
+#   force    a three-beat buffer whose oldest beat is written ahead of the
+#            ports when it is full and a beat arrives, and receive never waits
+WRITES            = ("wait", "force")
+FORCED_DEPTH      = 3
 
 
 @dataclass
@@ -423,8 +436,10 @@ class PortCopy:
 class Schedule:
     received: list
     sent: list
-    filled: int
+    waited: int
     lost: list
+    held: list
+    buffered: list
 
 
 def chunk_lengths(pattern: str, beats_per_slot: int, seed: int):
@@ -433,6 +448,8 @@ def chunk_lengths(pattern: str, beats_per_slot: int, seed: int):
     while True:
         if pattern == "random":
             yield generator.randint(1, beats_per_slot)
+        elif pattern == "short":
+            yield generator.randint(1, 3)
         elif pattern == "alternating":
             yield (4, 3)[toggle]
             toggle ^= 1
@@ -445,13 +462,17 @@ def first_of(candidates: list, keep) -> Chunk:
 
 
 def choose_alone(candidates: list, rule: str, other, write_bank) -> Chunk:
-    avoid = set()
+    stream = None
     if rule != "oldest" and other is not None:
-        avoid.add((other.bank + 1) % BANKS)
-    if rule == "write" and write_bank is not None:
-        avoid.add((write_bank + 1) % BANKS)
-    apart = [chunk for chunk in candidates if chunk.start_bank not in avoid]
-    return (apart or candidates)[0]
+        stream = (other.bank + 1) % BANKS
+    write = None
+    if rule in ("clear", "write") and write_bank is not None:
+        write = (write_bank + 1) % BANKS
+    apart = [chunk for chunk in candidates if chunk.start_bank != stream]
+    clear = [chunk for chunk in apart if chunk.start_bank != write]
+    if rule == "clear":
+        return (clear or candidates)[0]
+    return (clear or apart or candidates)[0]
 
 
 def choose_together(candidates: list, rule: str) -> tuple:
@@ -466,13 +487,16 @@ def choose_together(candidates: list, rule: str) -> tuple:
 
 
 def simulate(fanout: int, pattern: str, cycles: int, slots: int = SLOTS,
-             rule: str = "write", seed: int = 1) -> Schedule:
-    """Receive and transmit beats up to each cycle, the cycle the table filled
-    and the (cycle, holder) of every read that lost its bank."""
-    assert rule in RULES
+             rule: str = "write", seed: int = 1, writes: str = "wait") -> Schedule:
+    """Receive and transmit beats up to each cycle, the first cycle in which a
+    first beat waited, the (cycle, holder) of every read that lost its bank,
+    the cycles in which rx_tready was held for room and the write buffer's
+    count in each cycle."""
+    assert rule in RULES and writes in WRITES
     beats_per_slot = BUFFER_BEATS // slots
     rows_per_slot = beats_per_slot // BANKS
     lengths = chunk_lengths(pattern, beats_per_slot, seed)
+    depth = FORCED_DEPTH if writes == "force" else WRITE_DEPTH
 
     free_at = [0] * slots
     allocated = [False] * slots
@@ -486,8 +510,15 @@ def simulate(fanout: int, pattern: str, cycles: int, slots: int = SLOTS,
     priority = 0
     received = [0] * (cycles + 1)
     sent = [0] * (cycles + 1)
-    filled = None
+    waited = None
     lost = []
+    held = []
+    buffered = []
+
+    # Handshakes of the last three cycles (ready_q, arrived and beat_valid of
+    # the previous cycle) and the buffer count of the previous cycle
+    handshakes = [False] * (WRITE_DELAY + 1)
+    count_before = 0
 
     def bank_row(chunk: Chunk, beat: int) -> tuple[int, int]:
         return ((chunk.start_bank + beat) % BANKS,
@@ -502,18 +533,29 @@ def simulate(fanout: int, pattern: str, cycles: int, slots: int = SLOTS,
     for cycle in range(cycles):
         received[cycle + 1] = received[cycle]
         sent[cycle + 1] = sent[cycle]
+        buffered.append(len(write_buffer))
+
+        # rx_tready, set in the previous cycle
+        room = writes == "force" or count_before + sum(handshakes) < depth
+        count_before = len(write_buffer)
+        handshakes = handshakes[1:] + [False]
 
         # Receive and allocation
         if receiving is None:
             free = [s for s in range(slots) if not allocated[s] and free_at[s] <= cycle]
-            if free:
+            if free and room:
                 allocated[free[0]] = True
                 receiving = Chunk(slot=free[0], start_bank=next_bank, length=next(lengths),
                                   children=fanout)
                 chunks.append(receiving)
-            elif filled is None:
-                filled = cycle
-        if receiving is not None:
+            elif waited is None:
+                waited = cycle
+            if free and not room:
+                held.append(cycle)
+        elif not room:
+            held.append(cycle)
+        if receiving is not None and room:
+            handshakes[-1] = True
             delay_line.append((cycle + WRITE_DELAY, receiving, receiving.received))
             receiving.received += 1
             received[cycle + 1] += 1
@@ -527,7 +569,7 @@ def simulate(fanout: int, pattern: str, cycles: int, slots: int = SLOTS,
             arrival = delay_line.pop(0)[1:]
         head = write_buffer[0] if write_buffer else arrival
         write_bank = None if head is None else bank_row(*head)[0]
-        force = arrival is not None and len(write_buffer) == WRITE_BUFFER
+        force = writes == "force" and arrival is not None and len(write_buffer) == depth
 
         # Copy hand-out to ports that are idle or on their last beat
         ready = [queued[port] is None and (ports[port] is None or ports[port].last)
@@ -584,7 +626,7 @@ def simulate(fanout: int, pattern: str, cycles: int, slots: int = SLOTS,
                 arrival = None
         if arrival is not None:
             write_buffer.append(arrival)
-        assert len(write_buffer) <= WRITE_BUFFER
+        assert len(write_buffer) <= depth
 
         # Next copies load into idle engines
         for port in (0, 1):
@@ -600,47 +642,53 @@ def simulate(fanout: int, pattern: str, cycles: int, slots: int = SLOTS,
                 free_at[chunk.slot] = max(cycle, chunk.last_read + EGRESS_DELAY) + 1
                 chunks.remove(chunk)
 
-    return Schedule(received=received, sent=sent, filled=filled, lost=lost)
+    return Schedule(received=received, sent=sent, waited=waited, lost=lost, held=held,
+                    buffered=buffered)
 
 
 # Up to fanout two the figure is receive beats per cycle after a warm-up.
-# Above fanout two the ports set the pace once the slot table has filled, and
-# the beats that the table holds drift with mixed lengths, so the figure is
+# Above fanout two the ports set the pace once receive has to wait, and the
+# beats that the slot table holds drift with mixed lengths, so the figure is
 # the beats that both ports send divided by the fanout, per cycle, from the
-# first allocation that finds no free slot.
+# first cycle in which a first beat waits for a slot or for room in the write
+# buffer.
 WARMUP            = 2000
 FILL_LIMIT        = 20000
 
 
 def transmit_window(fanout: int, pattern: str, window: int, slots: int = SLOTS,
-                    rule: str = "write", seed: int = 1) -> tuple[float, dict]:
-    """Beats sent per cycle over the fanout, and reads lost to each holder."""
-    schedule = simulate(fanout, pattern, FILL_LIMIT + window, slots, rule, seed)
-    if schedule.filled is None or schedule.filled >= FILL_LIMIT:
-        raise RuntimeError(f"slot table never filled at fanout {fanout}, lengths {pattern}")
-    start = schedule.filled
-    rate = (schedule.sent[start + window] - schedule.sent[start]) / (fanout * window)
-    lost = {"write": 0, "port": 0}
+                    rule: str = "write", seed: int = 1, writes: str = "wait") -> tuple[float, dict]:
+    """Beats sent per cycle over the fanout, and in the window the port cycles
+    without a beat (missed), the reads lost to each holder of their bank and
+    the cycles in which rx_tready was held for room."""
+    schedule = simulate(fanout, pattern, FILL_LIMIT + window, slots, rule, seed, writes)
+    if schedule.waited is None or schedule.waited >= FILL_LIMIT:
+        raise RuntimeError(f"receive never waited at fanout {fanout}, lengths {pattern}")
+    start = schedule.waited
+    beats = schedule.sent[start + window] - schedule.sent[start]
+    counts = {"missed": 2 * window - beats, "write": 0, "port": 0, "held": 0}
     for cycle, holder in schedule.lost:
         if start <= cycle < start + window:
-            lost[holder] += 1
-    return rate, lost
+            counts[holder] += 1
+    counts["held"] = sum(start <= cycle < start + window for cycle in schedule.held)
+    return beats / (fanout * window), counts
 
 
 def estimate_throughput(fanout: int, pattern: str, window: int = 18000, slots: int = SLOTS,
-                        rule: str = "write", seed: int = 1) -> float:
+                        rule: str = "write", seed: int = 1, writes: str = "wait") -> float:
     """Receive beats per cycle in steady state, from the ports above fanout two."""
     if fanout <= 2:
-        schedule = simulate(fanout, pattern, WARMUP + window, slots, rule, seed)
+        schedule = simulate(fanout, pattern, WARMUP + window, slots, rule, seed, writes)
         return (schedule.received[WARMUP + window] - schedule.received[WARMUP]) / window
-    return transmit_window(fanout, pattern, window, slots, rule, seed)[0]
+    return transmit_window(fanout, pattern, window, slots, rule, seed, writes)[0]
 
 
 def transmit_figure(fanout: int, pattern: str, window: int = 8000, slots: int = SLOTS,
-                    rule: str = "write", seed: int = 1) -> int:
+                    rule: str = "write", seed: int = 1, writes: str = "wait") -> int:
     """The sign-off figure above fanout two, per 1,000 cycles and rounded."""
     assert fanout > 2
-    return int(1000 * estimate_throughput(fanout, pattern, window, slots, rule, seed) + 0.5)
+    rate = estimate_throughput(fanout, pattern, window, slots, rule, seed, writes)
+    return int(1000 * rate + 0.5)
 
 
 # One beat of a window of 18,000 cycles is 0.00006, so a shortfall above
@@ -649,14 +697,14 @@ def reached_target(measured: float, target: float) -> bool:
     return measured >= target - 0.0005
 
 
-def throughput_table(rule: str = "write") -> list:
+def throughput_table(rule: str = "write", writes: str = "wait") -> list:
     rows = []
     for fanout in (1, 2, 3, 4, 8):
-        for pattern in ("1", "5", "random", "alternating"):
+        for pattern in ("1", "5", "short", "random", "alternating"):
             if pattern == "alternating" and fanout != 3:
                 continue
             target = min(1.0, 2.0 / fanout)
-            measured = estimate_throughput(fanout, pattern, rule=rule)
+            measured = estimate_throughput(fanout, pattern, rule=rule, writes=writes)
             rows.append((fanout, pattern, target, measured))
     return rows
 
@@ -667,25 +715,31 @@ def main() -> None:
     parser = argparse.ArgumentParser(description="Wetherby-RFE reference model")
     parser.add_argument("--rule", choices=RULES, default="write",
                         help="copy choice of a port that is ready alone")
+    parser.add_argument("--writes", choices=WRITES, default="wait",
+                        help="write arbitration")
     parser.add_argument("--window", type=int, default=40000,
                         help="cycles of the transmit figure's window")
     arguments = parser.parse_args()
 
     print(f"{'fanout':>6} {'lengths':>12} {'target':>8} {'estimate':>9}  reached")
-    for fanout, pattern, target, measured in throughput_table(arguments.rule):
+    for fanout, pattern, target, measured in throughput_table(arguments.rule, arguments.writes):
         reached = "yes" if reached_target(measured, target) else "no"
         print(f"{fanout:>6} {pattern:>12} {target:>8.4f} {measured:>9.4f}  {reached}")
 
     print()
     print(f"{'fanout':>6} {'lengths':>12} {'seed':>5} {'window':>7} {'bound':>6} {'rate':>8}"
-          f" {'figure':>7} {'lost to write':>14} {'lost to port':>13}")
+          f" {'figure':>7} {'missed':>7} {'lost to write':>14} {'lost to port':>13}"
+          f" {'receive held':>13}")
     for fanout in (3, 4):
-        for seed in (1, 2, 3):
-            rate, lost = transmit_window(fanout, "random", arguments.window, rule=arguments.rule,
-                                         seed=seed)
-            print(f"{fanout:>6} {'random':>12} {seed:>5} {arguments.window:>7} {2000 // fanout:>6}"
-                  f" {1000 * rate:>8.2f} {int(1000 * rate + 0.5):>7} {lost['write']:>14}"
-                  f" {lost['port']:>13}")
+        for pattern in ("short", "random"):
+            for seed in (1, 2, 3):
+                rate, counts = transmit_window(fanout, pattern, arguments.window,
+                                               rule=arguments.rule, seed=seed,
+                                               writes=arguments.writes)
+                print(f"{fanout:>6} {pattern:>12} {seed:>5} {arguments.window:>7}"
+                      f" {2000 // fanout:>6} {1000 * rate:>8.2f} {int(1000 * rate + 0.5):>7}"
+                      f" {counts['missed']:>7} {counts['write']:>14} {counts['port']:>13}"
+                      f" {counts['held']:>13}")
 
 
 if __name__ == "__main__":

@@ -7,7 +7,7 @@ import random
 import pytest
 
 from wetherby_model import (EVENT_ACKNOWLEDGE, EVENT_NACK, EVENT_NONE, EVENT_RESERVED, Beat,
-                            Engine, Event, encode_beat, event_beat)
+                            Engine, Event, decode_beat, encode_beat, event_beat)
 
 ACK = EVENT_ACKNOWLEDGE
 NACK = EVENT_NACK
@@ -120,7 +120,7 @@ def test_double_error_at_ingress_is_sent_once_with_terror():
     assert len(copies) == 2
     for copy in copies:
         assert [b.terror for b in copy.beats] == [False, True]
-        assert copy.beats[1].tdata == damaged.tdata
+        assert (copy.beats[1].tdata, copy.beats[1].tcheck) == (damaged.tdata, damaged.tcheck)
     assert engine.counters["EG_UNCORRECTABLE"] == 2
     assert not engine.slots[0].allocated
 
@@ -139,10 +139,25 @@ def test_nack_on_bad_chunk_is_dropped():
 def test_injected_double_error_found_at_egress():
     engine = engine_with(mask=0b1)
     engine.arm_inject(3, 9)
-    engine.receive_chunk(0, 0, 1, beats(1))
+    payload = beats(1)
+    engine.receive_chunk(0, 0, 1, payload)
     copy = send_all(engine)[0]
     assert copy.beats[0].terror
+    assert copy.beats[0].tdata == payload[0].tdata ^ (1 << 3) ^ (1 << 9)
     assert engine.counters["EG_UNCORRECTABLE"] == 1 and engine.counters["BAD_CHUNKS"] == 1
+
+
+# An uncorrectable lane leaves with its check bits as stored, so that the
+# receiver of the copy finds the error again.
+def test_uncorrectable_lane_leaves_with_stored_check_bits():
+    engine = engine_with(mask=0b1)
+    engine.arm_inject(512, 513)
+    payload = beats(1)
+    engine.receive_chunk(0, 0, 1, payload)
+    beat = send_all(engine)[0].beats[0]
+    assert beat.terror and beat.tdata == payload[0].tdata
+    assert beat.tcheck == payload[0].tcheck ^ 0b11
+    assert decode_beat(beat.tdata, beat.tcheck)[3] == 1
 
 # ------------------------------------------------------------------------------
 # Events

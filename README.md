@@ -253,7 +253,7 @@ placement picture).
 | `make lint` | Verilator lint and a Yosys elaboration of the RTL |
 | `make bench` | the twelve testbench runs, judged as the sign-off judges them |
 | `make bench-four-state` | Icarus run in which no control output may be unknown after reset |
-| `make model` | the two Murphi models and their expected-failure variants (outside CI) |
+| `make model` | the three Murphi models and their expected-failure variants (outside CI) |
 | `make model-test` | tests of the Python reference model |
 | `make synth`, `make floorplan`, `make place` | the flow stage by stage, each restarting from the last saved database |
 | `make flow-check` | holds the placed design to the floorplan and scan targets |
