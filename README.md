@@ -203,6 +203,12 @@ yet:
   every candidate starts in one bank. The Specification's runs hold that
   bound only over their shorter windows, which pass. At `SLOTS` = 32 and 64
   the windows lose at most 3 and 6 beats.
+- Replays are offered lowest slot first, so NACKs that keep arriving for
+  lower slots can hold back a higher slot's replay without bound; first
+  copies can no longer do so. No check covers replays of several slots.
+- No RTL assertion or bench check watches the four-beat write buffer for an
+  overflow. Only the Murphi model of the room rule (`make model`, with a
+  variant that must overflow) and the reference model's estimator check it.
 - The fault 1 check (run `events`) allows the replay to be the second copy
   that the ready port starts, a bound with about two cycles of margin over
   the pipeline the documents describe.
