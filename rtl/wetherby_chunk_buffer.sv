@@ -199,6 +199,8 @@ module wetherby_chunk_buffer
   // buffer control in shift group 1 and the rest with channel H, so that the
   // shift groups are of equal size.
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    localparam bit MIDDLE = e < HIGH_ENTRIES;
+
     logic                     low_clock;
     logic                     high_clock;
     logic [CHANNEL_WIDTH-1:0] low_q;
@@ -224,9 +226,9 @@ module wetherby_chunk_buffer
     );
 
     wetherby_clock_gate u_high_gate (
-      .clock       (e < HIGH_ENTRIES ? clock : clock_high),
+      .clock       (MIDDLE ? clock : clock_high),
       .enable      (entry_open[e]),
-      .test_enable (e < HIGH_ENTRIES ? scan_enable : scan_enable_high),
+      .test_enable (MIDDLE ? scan_enable : scan_enable_high),
       .gated_clock (high_clock)
     );
 
