@@ -1343,7 +1343,9 @@ the testbench runs.
      - NACK and replay, every kind of stale event, two events on one slot and
        child in each order, an acknowledge in the cycle a replay starts, slot
        reuse with a stale duplicate acknowledge, a replay ahead of waiting
-       first copies at each start bank relative to a held port's stream.
+       first copies at each start bank relative to a held port's stream, and
+       a copy started while the previous chunk's last beat waits for its
+       bank, after fillers of one to eight beats.
      - Not yet run
    * - test=errors
      - Every framing row of the error table, no free slot, empty-mask chunks

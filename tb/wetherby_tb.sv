@@ -2714,55 +2714,58 @@ module wetherby_tb #(
     wait_events_sent();
   endtask
 
-  // A copy handed to an idle port in the cycle in which the previous chunk's
-  // last beat is written late. Port 1 reads a long copy at half rate while
-  // chunks of an empty tree arrive back to back, so that its reads keep
-  // taking the banks of the writes and the write buffer fills, which holds
-  // rx_tready low within a chunk. The last of them is followed at once by a
-  // slowly arriving chunk of tree 2 (child 2 alone), whose copy must wait for
-  // its own later beats. Port 0 is held while the copy for port 1 is handed
-  // out, and released later.
-  task automatic late_write_case();
-    chunk_c first;
-    chunk_c half_rate;
+  // A copy handed to a port while the previous chunk's last beat waits in
+  // the write buffer. Port 0 reads a whole-slot chunk of tree 7 (child 0
+  // alone) with tx0_tready high every other cycle, so its read stream moves
+  // one bank in two cycles and the writes keep meeting it and waiting. A
+  // chunk of tree 0 (no child) follows, then a slowly arriving chunk of tree
+  // 2 (child 2 alone). The filler length moves the copy's hand-out across the
+  // wait of the filler's last beat. A copy that starts during that wait must
+  // still wait for its own later beats and end on the chunk's last beat.
+  //
+  // rx_tready holding one of the long chunk's last four beats shows that its
+  // writes still waited when the filler followed.
+  localparam int LATE_WRITE_FILLERS = 8;
+  localparam int LATE_WRITE_TAIL    = 4;
+
+  task automatic late_write_case(input int filler_beats);
+    chunk_c long_chunk;
     chunk_c filler;
     chunk_c arriving;
-    longint held_at_start;
-    longint held_at_arrival;
-    ready_permille[0] = 0;
-    first     = plan_chunk(3, slot_beats, slot_beats, 0);
-    half_rate = plan_chunk(7, slot_beats, slot_beats, 0);
-    directed.push_back(first);
-    directed.push_back(half_rate);
-    for (int i = 0; i < 4; i++) begin
-      filler = plan_chunk(0, i < 3 ? slot_beats : 4, 0, 0);
-      filler.length_field = 6'(filler.beats);
-      filler.finish_plan(slot_beats);
-      directed.push_back(filler);
-    end
-    arriving = plan_chunk(2, 8, 8, 0);
+    longint start;
+    longint held_mark;
+    longint late_holds;
+    long_chunk = plan_chunk(7, slot_beats, slot_beats, 0);
+    filler     = plan_chunk(0, filler_beats, filler_beats, 0);
+    arriving   = plan_chunk(2, 8, 8, 0);
     for (int k = 1; k < arriving.beats; k++) begin
       arriving.gap[k] = 2;
     end
+    directed.push_back(long_chunk);
+    directed.push_back(filler);
     directed.push_back(arriving);
-    held_at_start = rx_held_in_chunk;
-    wait_until_accepted(half_rate);
-    wait_cycles(8);
-    ready_permille[0] = 1000;
-    while (!arriving.accepted) begin
-      held_at_arrival = rx_held_in_chunk;
-      ready_permille[1] = (cycle % 2 == 0) ? 1000 : 0;
+
+    // Port 0 at half rate until the last chunk is in
+    start      = cycle;
+    held_mark  = rx_held_in_chunk;
+    late_holds = 0;
+    while (arriving.received < arriving.beats) begin
+      ready_permille[0] = ((cycle - start) % 2 == 0) ? 1000 : 0;
       @(posedge core_clk);
+      if (long_chunk.received < long_chunk.beats - LATE_WRITE_TAIL) begin
+        held_mark = rx_held_in_chunk;
+      end else if (!filler.accepted) begin
+        late_holds = rx_held_in_chunk - held_mark;
+      end
     end
-    ready_permille[1] = 1000;
-    wait_for_chunk_done(first);
-    wait_for_chunk_done(half_rate);
+    ready_permille[0] = 1000;
+    wait_for_chunk_done(long_chunk);
     wait_for_chunk_done(arriving);
 
-    // Stimulus: the write buffer filled before the last chunk
-    if (held_at_arrival == held_at_start) begin
-      fail($sformatf("late-write case: rx_tready never held a beat within a chunk before %s, so no write waited",
-                     arriving.name()));
+    // Stimulus: the writes still waited as the filler followed
+    if (late_holds == 0) begin
+      fail($sformatf("late-write case (%0d-beat filler): rx_tready held none of the last %0d beats of %s, so no write waited",
+                     filler_beats, LATE_WRITE_TAIL, long_chunk.name()));
     end
   endtask
 
@@ -3207,9 +3210,11 @@ module wetherby_tb #(
     drain();
     check_counters("two slots freed");
 
-    // A copy handed out as the previous chunk's last beat is written late
-    late_write_case();
-    drain();
+    // Copies handed out while the previous chunk's last beat waits
+    for (int beats = 1; beats <= LATE_WRITE_FILLERS; beats++) begin
+      late_write_case(beats);
+      drain();
+    end
     check_counters("late write");
 
     // Replays ahead of first copies, one port held
