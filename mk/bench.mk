@@ -31,6 +31,14 @@ $(BENCH_BINARY): design.json $(BENCH_RTL) $(BENCH_FILES) $(BENCH_MODELS)
 
 # A run passes when its last line before the simulator's own report is
 # BENCH PASS and no line reports a failure.
+BENCH_FAILURES := -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed'
+BENCH_VERDICT   = last=$$(grep -v '^- ' $$log | tail -n 1); \
+	if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q $(BENCH_FAILURES) $$log; then \
+	  verdict=PASS; \
+	else \
+	  verdict=FAIL; failed=$$(( failed + 1 )); grep -m 5 $(BENCH_FAILURES) $$log; \
+	fi
+
 bench: $(BENCH_BINARY)
 	@failed=0; total=0; \
 	while read -r plusargs; do \
@@ -41,14 +49,7 @@ bench: $(BENCH_BINARY)
 	  code=$$?; \
 	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	  total=$$(( total + milliseconds )); \
-	  last=$$(grep -v '^- ' $$log | tail -n 1); \
-	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] \
-	     && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $$log; then \
-	    verdict=PASS; \
-	  else \
-	    verdict=FAIL; failed=$$(( failed + 1 )); \
-	    grep -m 5 -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $$log; \
-	  fi; \
+	  $(BENCH_VERDICT); \
 	  printf '%-20s %s %6d ms\n' "$$name" "$$verdict" "$$milliseconds"; \
 	  grep -h '^FIGURE' $$log | sed 's/^/    /'; \
 	done < <(jq -r '.bench.plusargs[]' design.json); \
@@ -155,14 +156,7 @@ bench-slots: $(foreach n,$(SLOTS_COUNTS),$(BUILD)/bench-slots$(n)/obj/wetherby_t
 	      +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	    code=$$?; \
 	    milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
-	    last=$$(grep -v '^- ' $$log | tail -n 1); \
-	    if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] \
-	       && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $$log; then \
-	      verdict=PASS; \
-	    else \
-	      verdict=FAIL; failed=$$(( failed + 1 )); \
-	      grep -m 5 -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $$log; \
-	    fi; \
+	    $(BENCH_VERDICT); \
 	    printf '%-36s %s %6d ms\n' "slots=$$slots,$$name" "$$verdict" "$$milliseconds"; \
 	    grep -h '^FIGURE' $$log | sed 's/^/    /'; \
 	  done; \
