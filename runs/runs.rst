@@ -586,6 +586,16 @@ column gives the router's remaining violations and the deck's markers.
      - +5.3 FF
      - not read
      - 0 router, 0 judged deck markers
+   * - rc-6
+     - release 1.1 (ec6a1a2), clean clone, build folder empty at the start
+     - ``make signoff HANDOFF_RUN=rc-6``: clock tree built, global routing running when recorded; not ended
+     - 84,298 (synthesis)
+     - 11,312 (synthesis, macros apart)
+     - -3.6 (placement, ideal clocks)
+     - -3.6
+     - not read
+     - not read
+     - not read
 
 2 Records
 =========
@@ -616,3 +626,4 @@ The records of the runs that decided something follow.
 .. include:: eco-trim.rst
 .. include:: rc-4.rst
 .. include:: rc-5.rst
+.. include:: rc-6.rst
