@@ -587,15 +587,15 @@ column gives the router's remaining violations and the deck's markers.
      - not read
      - 0 router, 0 judged deck markers
    * - rc-6
-     - release 1.1 (ec6a1a2), clean clone, build folder empty at the start
-     - ``make signoff HANDOFF_RUN=rc-6``: clock tree built, global routing running when recorded; not ended
-     - 84,298 (synthesis)
-     - 11,312 (synthesis, macros apart)
-     - -3.6 (placement, ideal clocks)
-     - -3.6
-     - not read
-     - not read
-     - not read
+     - release 1.1 (ec6a1a2), clean clone, build folder empty at the start (continued once by content stamps after a session end in global routing)
+     - ``make signoff HANDOFF_RUN=rc-6``: routed, ECO clock step done and routed again; ECO repair step running when recorded; not ended
+     - 88,372 (routed, without fill and taps)
+     - about 14,010 (routed, with taps, macros apart)
+     - -37.5 (routed SPEF, flow constraints); -56.2 on loading the repair step
+     - -1,841.0
+     - -69.5 SS, -66.1 FF (routed, before the ECO stage's hold repair)
+     - 0 (global route)
+     - 0 router (detailed route and the clock step's route)
 
 2 Records
 =========

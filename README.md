@@ -34,8 +34,12 @@ passes (`make bench`, and `make bench-seeds` with 0 of 300 runs failed).
 The layout run of release 1.1, rc-6 (`make signoff HANDOFF_RUN=rc-6` on a
 clean clone of the commit "Bench: late-write case rebuilt so that a copy
 starts while the previous chunk's last beat waits for its bank", from an
-empty build folder), had built its clock tree and was in global routing
-when this was written ([runs/rc-6.rst](runs/rc-6.rst)). Until a layout of the current
+empty build folder), was routed with no overflow and no routing
+violation, and had ended the ECO stage's clock step (whole route again,
+clean) and was in the ECO repair step when this was written; on loading
+the repair step, setup at SS under the flow constraints was -56.2 ps and 2,937
+endpoints were short of hold, which that step repairs
+([runs/rc-6.rst](runs/rc-6.rst)). Until a layout of the current
 RTL ends SIGNOFF PASS, the layout, sign-off results, figures and hand-off
 views below are release 1.0's, which does not have these changes.
 
