@@ -91,7 +91,7 @@ its DEF):
 .. image:: rc-6-clock.png
 
 Not yet ended when this record was written: the ECO repair step (running,
-running at 07:00 UTC on 2026-12-29). Not yet run: the trim step, the
+running at 06:50 UTC on 2026-12-29). Not yet run: the trim step, the
 sign-off of either workload variant, the own checks and the hand-off views.
 The same command on the same build folder goes on from the last stage whose
 content stamp was written.
