@@ -71,6 +71,9 @@ Figures so far:
      - 138 setup and 2,937 hold failures; SS setup -56.2 ps (TNS -2,759 ps),
        SS hold -84.9 ps, FF hold -62.2 ps, FF setup +158.2 ps
      - ``6_0_eco.log``
+   * - ECO repair step, setup round
+     - SS setup +0.2 ps, TNS 0, at 52.4 minutes; hold not yet repaired
+     - ``6_0_eco.log``, ``setup`` line
 
 The routed design has fewer failures on loading the repair step than
 release 1.0's (rc-5: 543 setup and 3,606 hold failures). The worst setup
@@ -78,6 +81,16 @@ paths at that point end at the transmit unit's stage registers and outputs
 (``u_transmit.g_port[0].stage_parity_q`` at the repair step's start,
 ``tx0_tdata`` and ``tx1_tdata`` in the global route's repair); release 1.0's
 last setup misses before its trim step (rc-3) were transmit outputs too.
+
+The worst path on loading (one session at SS with the routed SPEF and the
+flow constraints, read by hand with ``report_checks``) runs from a read
+crossbar register, ``u_scheduler.u_crossbar_low.g_port[0].data_q[268]``,
+through six XNOR2 levels of the parity tree into
+``u_transmit.g_port[0].stage_parity_q[1]``: 900 ps of data path. The clock
+step had lifted the launching leaf by four balance buffers, to 710 ps with
+the late derate, while the capturing leaf arrives at 606 ps with the early
+derate; the 5% derates alone part the two by about 70 ps at this insertion
+delay.
 
 Stage times on 8 threads, with nothing else on the machine: global route
 67 minutes (pin access 12, routing 9, setup repair 36.5), detailed route 78
@@ -90,8 +103,9 @@ its DEF):
 
 .. image:: rc-6-clock.png
 
-Not yet ended when this record was written: the ECO repair step (running,
-running at 06:50 UTC on 2026-12-29). Not yet run: the trim step, the
+Not yet ended when this record was written: the ECO repair step (in its
+second setup round, at a 15 ps margin, at 07:17 UTC on 2026-12-29; its hold
+round and whole route still to come). Not yet run: the trim step, the
 sign-off of either workload variant, the own checks and the hand-off views.
 The same command on the same build folder goes on from the last stage whose
 content stamp was written.
