@@ -1,5 +1,5 @@
-rc-6: release 1.1, first layout (not ended)
--------------------------------------------
+rc-6: release 1.1, first layout (not ended, build folder lost)
+--------------------------------------------------------------
 
 rc-6 is ``make signoff HANDOFF_RUN=rc-6`` on a clean clone of the commit
 "Bench: late-write case rebuilt so that a copy starts while the previous
@@ -103,9 +103,10 @@ its DEF):
 
 .. image:: rc-6-clock.png
 
-Not yet ended when this record was written: the ECO repair step (in its
-second setup round, at a 15 ps margin, at 07:17 UTC on 2026-12-29; its hold
-round and whole route still to come). Not yet run: the trim step, the
-sign-off of either workload variant, the own checks and the hand-off views.
-The same command on the same build folder goes on from the last stage whose
-content stamp was written.
+rc-6 did not end. It was last seen in the ECO repair step's second setup
+round, at a 15 ps margin, at 07:17 UTC on 2026-12-29. The working session
+ended after that and stopped the run, and its build folder was not kept for
+the next session, so nothing later than the figures above was read: the
+repair step's hold round and whole route, the trim step, the sign-off of
+either workload variant, the own checks and the hand-off views were never
+seen. Run rc-7 builds the same stage inputs again from an empty folder.

@@ -588,7 +588,7 @@ column gives the router's remaining violations and the deck's markers.
      - 0 router, 0 judged deck markers
    * - rc-6
      - release 1.1 (ec6a1a2), clean clone, build folder empty at the start (continued once by content stamps after a session end in global routing)
-     - ``make signoff HANDOFF_RUN=rc-6``: routed, ECO clock step done and routed again; ECO repair step running when recorded; not ended
+     - ``make signoff HANDOFF_RUN=rc-6``: routed, ECO clock step done and routed again; stopped in the ECO repair step by a session end, build folder lost; not ended
      - 88,372 (routed, without fill and taps)
      - about 14,010 (routed, with taps, macros apart)
      - -37.5 (routed SPEF, flow constraints); -56.2 on loading the repair step
@@ -596,6 +596,16 @@ column gives the router's remaining violations and the deck's markers.
      - -69.5 SS, -66.1 FF (routed, before the ECO stage's hold repair)
      - 0 (global route)
      - 0 router (detailed route and the clock step's route)
+   * - rc-7
+     - release 1.1 (same stage inputs as rc-6), clean clone of c756b76, build folder empty at the start
+     - ``make finish``, then ``make signoff HANDOFF_RUN=rc-7 FLOW_CORES=14``: figures equal to rc-6's up to the ECO clock step; repair step routed clean; trim step routed with 109 violations, its route session running when recorded; not ended
+     - 88,372 (routed, without fill and taps)
+     - not read
+     - -54.5 on loading the trim step; +10.7 in the trim step's own estimate (flow constraints)
+     - -699 on loading the trim step
+     - +10.0 FF, +13.1 SS (trim step's own estimate)
+     - 0 (global route)
+     - 0 router (detailed route, clock step and repair step routes)
 
 2 Records
 =========
@@ -627,3 +637,4 @@ The records of the runs that decided something follow.
 .. include:: rc-4.rst
 .. include:: rc-5.rst
 .. include:: rc-6.rst
+.. include:: rc-7.rst

@@ -31,15 +31,21 @@ registers, with one window after shift_clk0. The functional power and IR
 drop are taken over the workload run's full-rate window. The bench has a
 check for each of these faults, which failed on the release 1.0 RTL, and
 passes (`make bench`, and `make bench-seeds` with 0 of 300 runs failed).
-The layout run of release 1.1, rc-6 (`make signoff HANDOFF_RUN=rc-6` on a
-clean clone of the commit "Bench: late-write case rebuilt so that a copy
-starts while the previous chunk's last beat waits for its bank", from an
-empty build folder), was routed with no overflow and no routing
-violation, and had ended the ECO stage's clock step (whole route again,
-clean) and was in the ECO repair step when this was written; on loading
-the repair step, setup at SS under the flow constraints was -56.2 ps and 2,937
-endpoints were short of hold, which that step repairs
-([runs/rc-6.rst](runs/rc-6.rst)). Until a layout of the current
+The first layout run of release 1.1, rc-6, did not end: a session end
+stopped it in the ECO stage's repair step and its build folder was lost
+([runs/rc-6.rst](runs/rc-6.rst)). Run rc-7 lays out the same stage inputs
+from an empty build folder (`make finish`, then `make signoff
+HANDOFF_RUN=rc-7 FLOW_CORES=14`, on a clean clone of the commit "rc-6
+record: the repair step's setup round met setup at SS (+0.2 ps); the worst
+loaded path read"). Up to the ECO stage's clock step every figure it gave
+equals rc-6's. Its repair step ended with 4,696 hold cells (3.34% of cell
+area) and a whole route with no violation; on that route's extraction 44
+endpoints missed setup at SS by up to 54.5 ps under the flow constraints,
+and the trim step repaired them to +10.7 ps in its own estimate before
+routing the 478 nets that it changed. That route ended with 109 routing
+violations, whose 79 nets the trim route session was routing again when
+this was written; the sign-off had not run ([runs/rc-7.rst](runs/rc-7.rst)).
+Until a layout of the current
 RTL ends SIGNOFF PASS, the layout, sign-off results, figures and hand-off
 views below are release 1.0's, which does not have these changes.
 
