@@ -71,8 +71,8 @@ Figures so far:
        iterations; 47.1 minutes
      - ``6_0_trim.log``, ``6_0_trim_drc.rpt``
    * - Trim route session
-     - the 79 nets named in those violations lose their wires and are routed
-       again; running when this record was written
+     - the 79 nets named in those violations lost their wires and were
+       routed again: 0 violations, 0 antenna nets; 14.1 minutes
      - ``6_0_trim_route.log``
 
 Stage times on 8 threads, with nothing else on the machine: synthesis 3
@@ -86,8 +86,8 @@ base-eco variant's DEF, drawn as rc-6's clock-step picture was):
 
 .. image:: rc-7-repair.png
 
-Not yet ended when this record was written (20:35 UTC): the trim route
-session. Not yet run: the stage reports after the ECO, the sign-off of
+Running when this record was written (20:41 UTC): the trim variant's
+final report and GDS. Not yet run: the stage reports after the ECO, the sign-off of
 either workload variant, the own checks and the hand-off views. The same
 command in a clone at the same path, with the same build folder, goes on
 from the last stage whose content stamp was written.

@@ -43,8 +43,9 @@ area) and a whole route with no violation; on that route's extraction 44
 endpoints missed setup at SS by up to 54.5 ps under the flow constraints,
 and the trim step repaired them to +10.7 ps in its own estimate before
 routing the 478 nets that it changed. That route ended with 109 routing
-violations, whose 79 nets the trim route session was routing again when
-this was written; the sign-off had not run ([runs/rc-7.rst](runs/rc-7.rst)).
+violations; the trim route session routed their 79 nets again and ended
+with none. The sign-off had not run when this was written
+([runs/rc-7.rst](runs/rc-7.rst)).
 Until a layout of the current
 RTL ends SIGNOFF PASS, the layout, sign-off results, figures and hand-off
 views below are release 1.0's, which does not have these changes.
