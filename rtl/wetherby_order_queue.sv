@@ -29,18 +29,22 @@ module wetherby_order_queue
   logic [1:0]                       removed;
   logic [1:0]                       lead_removed;
   logic [1:0]                       second_shift;
-  logic [SLOT_BITS:0]               tail;
+  logic [SLOTS:0]                   tail;
   logic [SLOTS-1:0][SLOT_BITS-1:0]  shifted;
   logic [5:0][SLOTS-1:0]            decoded;
   logic [2:0][SLOTS-1:0]            visible_next;
 
   logic [SLOTS-1:0][SLOT_BITS-1:0]  entry_q;
-  logic [SLOT_BITS:0]               count_q;
+  logic [SLOTS:0]                   count_q;
   logic [SLOTS-1:0]                 hold_q;
   logic [2:0][SLOTS-1:0]            visible_q;
 
+  // The count of entries is kept one-hot (bit n set when n entries are
+  // held), so that the place at which a pushed slot lands is one bit of it,
+  // picked by the number of removals, and no subtraction or comparison lies
+  // between a removal and the entries' next values.
   for (genvar i = 0; i < 3; i++) begin : g_head
-    assign valid[i]  = count_q > (SLOT_BITS+1)'(i);
+    assign valid[i]  = ~|count_q[i:0];
     assign entry[i]  = entry_q[i];
     assign remove[i] = valid[i] & exhausted[i];
   end
@@ -49,7 +53,7 @@ module wetherby_order_queue
   assign removed      = 2'(remove[0]) + 2'(remove[1]) + 2'(remove[2]);
   assign lead_removed = !remove[0] ? 2'd0 : !remove[1] ? 2'd1 : !remove[2] ? 2'd2 : 2'd3;
   assign second_shift = (removed <= 2'd1) ? 2'(remove[0] | remove[1]) : removed;
-  assign tail         = count_q - (SLOT_BITS+1)'(removed);
+  assign tail         = count_q >> removed;
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
@@ -62,7 +66,7 @@ module wetherby_order_queue
         source = i + int'(removed);
       end
       shifted[i] = (source < SLOTS) ? entry_q[source] : '0;
-      if (push && tail == (SLOT_BITS+1)'(i)) begin
+      if (push && tail[i]) begin
         shifted[i] = push_slot;
       end
     end
@@ -85,7 +89,7 @@ module wetherby_order_queue
         source = i + int'(removed);
       end
       visible_next[i] = decoded[source];
-      if (push && tail == (SLOT_BITS+1)'(i)) begin
+      if (push && tail[i]) begin
         visible_next[i] = SLOTS'(1) << push_slot;
       end
     end
@@ -100,10 +104,10 @@ module wetherby_order_queue
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      count_q <= '0;
+      count_q <= (SLOTS+1)'(1);
       hold_q  <= '0;
     end else begin
-      count_q <= tail + (SLOT_BITS+1)'(push);
+      count_q <= push ? {tail[SLOTS-1:0], 1'b0} : tail;
       for (int s = 0; s < SLOTS; s++) begin
         if (push && push_slot == SLOT_BITS'(s)) begin
           hold_q[s] <= 1'b1;
