@@ -1,9 +1,10 @@
 # ==============================================================================
 # eco_trim_route.tcl    Reroute of the nets that the trim step left in violation
 # ==============================================================================
-# Run by mk/eco.mk after flow/eco_trim.tcl, on that step's own result, in the
-# same -trim variant. Every net named in the detailed router's violations
-# loses its wire and is routed again from its guides.
+# Run by mk/eco.mk on the result of flow/eco_trim.tcl in the -trim variant,
+# and on that of flow/eco_close.tcl in the -close variant
+# (WETHERBY_ROUTE_STEM=6_0_close). Every net named in the detailed router's
+# violations loses its wire and is routed again from its guides.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 
@@ -20,7 +21,11 @@ set block [ord::get_db_block]
 remove_fillers
 global_route -start_incremental
 
-set report $reports/6_0_trim_drc.rpt
+set stem 6_0_trim
+if {[info exists ::env(WETHERBY_ROUTE_STEM)]} {
+    set stem $::env(WETHERBY_ROUTE_STEM)
+}
+set report $reports/${stem}_drc.rpt
 if {![file exists $report]} {
     utl::error FLW 923 "eco_trim_route: no violation report $report"
 }
@@ -37,7 +42,7 @@ foreach {match name} [regexp -all -inline {net:(\S+)} [exec cat $report]] {
 summary unwired "[dict size $nets] nets in violations, [destroy_wires $block [dict keys $nets]] wires destroyed"
 
 if {[dict size $nets] > 0} {
-    eco_route $block $reports 6_0_trim_route 0
+    eco_route $block $reports ${stem}_route 0
 } else {
     global_route -end_incremental
 }

@@ -26,12 +26,19 @@ ECO_CLOCK_ORFS    = $(ORFS) FLOW_VARIANT=$(ECO_CLOCK_VARIANT)
 
 # The last step, flow/eco_trim.tcl, fixes what the repair step's whole route
 # left on that route's extraction, routing only the nets that it changes.
-# Sign-off reads its variant.
 TRIM_VARIANT = $(FLOW_VARIANT)-trim
 TRIM_RESULTS = $(FLOW_WORK)/results/asap7/wetherby/$(TRIM_VARIANT)
 TRIM_REPORTS = $(FLOW_WORK)/reports/asap7/wetherby/$(TRIM_VARIANT)
 TRIM_LOGS    = $(FLOW_WORK)/logs/asap7/wetherby/$(TRIM_VARIANT)
 TRIM_ORFS    = $(ORFS) FLOW_VARIANT=$(TRIM_VARIANT)
+
+# flow/eco_close.tcl then mends slew and setup on the extraction of the trim
+# step's route, resizing cells in place. Sign-off reads its variant.
+CLOSE_VARIANT = $(FLOW_VARIANT)-close
+CLOSE_RESULTS = $(FLOW_WORK)/results/asap7/wetherby/$(CLOSE_VARIANT)
+CLOSE_REPORTS = $(FLOW_WORK)/reports/asap7/wetherby/$(CLOSE_VARIANT)
+CLOSE_LOGS    = $(FLOW_WORK)/logs/asap7/wetherby/$(CLOSE_VARIANT)
+CLOSE_ORFS    = $(ORFS) FLOW_VARIANT=$(CLOSE_VARIANT)
 
 # Results of the source variant that the ECO reads, and those that ORFS and
 # sign-off read from the -eco variant unchanged
@@ -48,6 +55,8 @@ ECO_INPUTS        = flow/eco.tcl flow/eco_procs.tcl flow/route_layers.tcl constr
 TRIM_INPUTS       = flow/eco_trim.tcl flow/eco_trim_route.tcl flow/eco_procs.tcl flow/eco_hold_procs.tcl \
                     flow/clock_leaf_procs.tcl scripts/clock_trees.tcl flow/route_layers.tcl \
                     constraints/wetherby_flow.sdc constraints/wetherby_capture.sdc
+CLOSE_INPUTS      = flow/eco_close.tcl flow/eco_trim_route.tcl flow/eco_procs.tcl flow/eco_hold_procs.tcl \
+                    flow/route_layers.tcl constraints/wetherby_flow.sdc constraints/wetherby_capture.sdc
 ECO_REPORT_INPUTS = flow/report_stage.tcl constraints/wetherby_func.sdc \
                     constraints/wetherby_shift.sdc constraints/wetherby_capture.sdc
 
@@ -66,6 +75,7 @@ endef
 $(eval $(call eco_stamp,eco-clock,$(ECO_CLOCK_INPUTS),))
 $(eval $(call eco_stamp,eco,$(ECO_INPUTS),$$(FLOW_DONT_USE)))
 $(eval $(call eco_stamp,eco-trim,$(TRIM_INPUTS),$$(FLOW_DONT_USE)))
+$(eval $(call eco_stamp,eco-close,$(CLOSE_INPUTS),$$(FLOW_DONT_USE)))
 $(eval $(call eco_stamp,eco-before,$(ECO_REPORT_INPUTS) $(ECO_SOURCE)/6_final.odb,))
 $(eval $(call eco_stamp,eco-report,$(ECO_REPORT_INPUTS),))
 
@@ -142,9 +152,29 @@ $(ECO_STAMPS)/eco-trim.done: $(ECO_STAMPS)/eco.done $(ECO_STAMPS)/eco-trim.sha
 	$(TRIM_ORFS) do-6_final.sdc do-6_report do-gds
 	touch $@
 
-$(ECO_STAMPS)/eco-report.done: $(ECO_STAMPS)/eco-trim.done $(ECO_STAMPS)/eco-before.done $(ECO_STAMPS)/eco-report.sha
-	$(call eco_stage_reports,$(TRIM_RESULTS)/6_final.odb,$(ECO_REPORTS)/after)
-	set -o pipefail; WETHERBY_ODB=$(abspath $(TRIM_RESULTS)/6_final.odb) openroad -exit -no_init -no_splash \
+# The route session runs only where the step changed the design, and stops
+# with an error if violations are left.
+$(ECO_STAMPS)/eco-close.done: $(ECO_STAMPS)/eco-trim.done $(ECO_STAMPS)/eco-close.sha
+	@$(eco_source_check)
+	rm -rf $(CLOSE_RESULTS) $(CLOSE_LOGS) $(CLOSE_REPORTS)
+	mkdir -p $(CLOSE_RESULTS) $(CLOSE_LOGS)
+	cp $(addprefix $(TRIM_RESULTS)/,$(ECO_COPIED_FILES)) $(CLOSE_RESULTS)/
+	/usr/bin/time -f 'Elapsed time: %E. Peak memory: %MKB.' \
+	  $(CLOSE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_close.tcl RUN_LOG_NAME_STEM=6_0_close \
+	  WETHERBY_ECO_SOURCE=$(abspath $(TRIM_RESULTS))
+	grep -h '^close:' $(CLOSE_LOGS)/6_0_close.log
+	grep -q '^close: written' $(CLOSE_LOGS)/6_0_close.log || { echo "eco: the closure step wrote no result"; exit 1; }
+	if [ -f $(CLOSE_RESULTS)/close_changed ]; then \
+	  /usr/bin/time -f 'Elapsed time: %E. Peak memory: %MKB.' \
+	    $(CLOSE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_trim_route.tcl RUN_LOG_NAME_STEM=6_0_close_route \
+	    WETHERBY_ROUTE_STEM=6_0_close && grep -h '^trim-route:' $(CLOSE_LOGS)/6_0_close_route.log; \
+	fi
+	$(CLOSE_ORFS) do-6_final.sdc do-6_report do-gds
+	touch $@
+
+$(ECO_STAMPS)/eco-report.done: $(ECO_STAMPS)/eco-close.done $(ECO_STAMPS)/eco-before.done $(ECO_STAMPS)/eco-report.sha
+	$(call eco_stage_reports,$(CLOSE_RESULTS)/6_final.odb,$(ECO_REPORTS)/after)
+	set -o pipefail; WETHERBY_ODB=$(abspath $(CLOSE_RESULTS)/6_final.odb) openroad -exit -no_init -no_splash \
 	  -threads 1 scripts/check_area.tcl | tee $(ECO_REPORTS)/after/6_9_check_area.log
 	touch $@
 

@@ -3,8 +3,8 @@
 # ==============================================================================
 
 SIGNOFF_OUT     := $(BUILD)/signoff/wetherby
-# The design signed off is the routed design after its ECO stage
-SIGNED_VARIANT  := $(FLOW_VARIANT)-trim
+# The design signed off is the routed design after its ECO stage's last step
+SIGNED_VARIANT  := $(FLOW_VARIANT)-close
 SIGNED_RESULTS  := $(FLOW_WORK)/results/asap7/wetherby/$(SIGNED_VARIANT)
 SIGNOFF_VARS    := -D flow_variant=$(SIGNED_VARIANT)
 # --record renews runs/signoff.csv after a change that moves the figures
