@@ -1,4 +1,4 @@
-rc-7: release 1.1, layout from an empty build folder (not ended)
+rc-7: release 1.1, layout from an empty build folder (sign-off failed)
 ----------------------------------------------------------------
 
 rc-7 is ``make finish`` and then ``make signoff HANDOFF_RUN=rc-7
@@ -86,8 +86,34 @@ base-eco variant's DEF, drawn as rc-6's clock-step picture was):
 
 .. image:: rc-7-repair.png
 
-Running when this record was written (20:41 UTC): the trim variant's
-final report and GDS. Not yet run: the stage reports after the ECO, the sign-off of
-either workload variant, the own checks and the hand-off views. The same
-command in a clone at the same path, with the same build folder, goes on
-from the last stage whose content stamp was written.
+The build folder was lost with the machine after the trim step, so the
+stage reports after the ECO, the sign-off, the own checks and the hand-off
+views did not run in this clone. ``make signoff`` on a clean checkout of
+cfa1373, whose stage inputs equal c756b76's, was run from an empty build
+folder on two other machines, and ended SIGNOFF FAIL there on these items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - setup, functional mode, SS
+     - -64.2 ps on 56 of 38,420 endpoints, 918 ps in all; worst from
+       u_scheduler.started_which_q[3] to u_scheduler.u_order.entry_q[126]
+   * - slew, functional and shift modes, SS
+     - 9 pins over 320 ps; worst the SI pin of
+       u_scheduler.u_crossbar_low.g_port[0].data_q[280] at 432.4 ps and
+       place19130/A at 427.0 ps
+   * - slew, functional mode, TT
+     - 1 pin over 320 ps (the same SI pin, 329.8 ps)
+   * - electrical, other items
+     - 3 more items failed; their figures were not reported
+   * - record
+     - excepted endpoints 134 (138 recorded), exceptions 12 (13 recorded),
+       power 128.49 mW (122.58 mW recorded); the records were release 1.0's
+
+The setup and slew misses lie on the extraction of the trim step's route,
+while the trim step's own estimate before that route read SS setup +10.7
+ps. Run rc-8 lays out the order queue's change to the worst path and adds
+the closure step (``flow/eco_close.tcl``), which mends slew and setup on
+that extraction.

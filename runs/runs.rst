@@ -598,11 +598,11 @@ column gives the router's remaining violations and the deck's markers.
      - 0 router (detailed route and the clock step's route)
    * - rc-7
      - release 1.1 (same stage inputs as rc-6), clean clone of c756b76, build folder empty at the start
-     - ``make finish``, then ``make signoff HANDOFF_RUN=rc-7 FLOW_CORES=14``: figures equal to rc-6's up to the ECO clock step; repair step routed clean; trim step and its route session routed clean (0 violations); sign-off not yet run; not ended
+     - ``make finish``, then ``make signoff HANDOFF_RUN=rc-7 FLOW_CORES=14``: figures equal to rc-6's up to the ECO clock step; repair step routed clean; trim step and its route session routed clean (0 violations); build folder lost after the trim step; ``make signoff`` of cfa1373 (same stage inputs) from a clean checkout on two other machines: SIGNOFF FAIL (setup, slew, records)
      - 88,372 (routed, without fill and taps)
      - not read
-     - -54.5 on loading the trim step; +10.7 in the trim step's own estimate (flow constraints)
-     - -699 on loading the trim step
+     - -54.5 on loading the trim step; +10.7 in the trim step's own estimate (flow constraints); -64.2 at sign-off (cfa1373)
+     - -699 on loading the trim step; -918 at sign-off (cfa1373)
      - +10.0 FF, +13.1 SS (trim step's own estimate)
      - 0 (global route)
      - 0 router (detailed route, clock, repair and trim route sessions)
