@@ -704,7 +704,9 @@ design globally after the tree and balances the leaves at those parasitics:
 a leaf that is late takes its clock one tree buffer higher where that gains,
 and each early leaf gets a string of buffers ahead of its leaf buffer up to
 the 90th percentile of all leaves' arrivals (flow/clock_balance.tcl). Slew,
-capacitance and setup are then repaired after global route; hold is repaired
+capacitance and setup are then repaired after global route, setup for at
+most 60 passes because the tx1 outputs stay short there until the ECO stage
+moves their launch clock; hold is repaired
 once, in the ECO stage, after the leaves are tuned on the routed design (see
 below). Clock nets route on M6
 and M7, the widest signal layers, of which M7 is the least used, so that a
@@ -742,6 +744,17 @@ and 5.31% in eco-5) and routed clean. Hold is left to this step because the leav
 on route-21 the hold repair after global route took about 2 hours, and the
 clock step then left 950 hold failures that the ECO's repair mended in 8.4
 minutes (eco-4).
+
+Two steps then route only the nets that they change, so that the other
+wires and the clock arrivals stay as extracted. The trim step copies leaf
+buffers of leaves far from the mean, moves far registers to a leaf of their
+tree, clocks the register that drives failing outputs one buffer earlier,
+and repairs setup and hold at 10 ps margins (flow/eco_trim.tcl). Its
+estimates for the changed nets can miss what their routes give, so the
+closure step reads the extraction of the trim step's route and mends every
+net with a pin over 290 ps of slew, by a stronger driver or a buffer beside
+a register, and setup by threshold swaps, upsizing and pin swaps alone
+(flow/eco_close.tcl). Sign-off reads the closure step's result.
 
 In capture a functional path from one group to the next (0 to 1, 1 to 2, 2 to 3
 and 3 to 0) has 2.5 ns, and a path in the other direction has 7.5 ns. Hold

@@ -606,6 +606,16 @@ column gives the router's remaining violations and the deck's markers.
      - +10.0 FF, +13.1 SS (trim step's own estimate)
      - 0 (global route)
      - 0 router (detailed route, clock, repair and trim route sessions)
+   * - rc-8
+     - release 1.1 with the one-hot order queue (5edfeb2), build folder empty at the start
+     - ``make signoff HANDOFF_RUN=rc-8 FLOW_CORES=14``: tree stage done; global route started again with its setup repair bounded (795e5ba); running
+     - 88,998 (tree stage)
+     - 13,773.6 (tree stage, taps and macros apart)
+     - -101.9 (tree stage, sign-off functional constraints, placement parasitics)
+     - -2,204.0 (tree stage)
+     - -107.2 SS (tree stage, before hold repair)
+     - 0 (global route, first start)
+     - not yet routed
 
 2 Records
 =========
@@ -638,3 +648,4 @@ The records of the runs that decided something follow.
 .. include:: rc-5.rst
 .. include:: rc-6.rst
 .. include:: rc-7.rst
+.. include:: rc-8.rst

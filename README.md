@@ -18,37 +18,38 @@ across the north of the middle, the control registers (pink) in the middle,
 and the transmit unit (brown) in the east and reaching into the middle. Grey
 cells are logic that synthesis no longer names by unit, and fill.
 
-**Release 1.1 is not yet laid out or signed off.** The current commit holds
-the RTL, constraint and sign-off changes of release 1.1 on top of release
-1.0. An owed replay goes ahead of every first copy. Writes no longer take a
-bank from a transmit port: the write buffer holds four beats and rx_tready
+**Release 1.1 is not signed off.** The current commit holds the RTL,
+constraint and sign-off changes of release 1.1 on top of release 1.0. An
+owed replay goes ahead of every first copy. Writes no longer take a bank
+from a transmit port: the write buffer holds four beats and rx_tready
 falls, also within a chunk, while the buffer could not take the beats on
 their way from the port, so fanouts three and four keep their rate with
 short chunks. A chunk is marked bad at its first beat beyond its length or
 its slot. An uncorrectable lane leaves with its check bits as stored.
 scan_en is sampled by group 0 alone and passed group to group through timed
 registers, with one window after shift_clk0. The functional power and IR
-drop are taken over the workload run's full-rate window. The bench has a
-check for each of these faults, which failed on the release 1.0 RTL, and
+drop are taken over the workload run's full-rate window. The order queue
+keeps its entry count one-hot. The bench has a check for each of the
+faults that these changes mend, which failed on the release 1.0 RTL, and
 passes (`make bench`, and `make bench-seeds` with 0 of 300 runs failed).
-The first layout run of release 1.1, rc-6, did not end: a session end
-stopped it in the ECO stage's repair step and its build folder was lost
-([runs/rc-6.rst](runs/rc-6.rst)). Run rc-7 lays out the same stage inputs
-from an empty build folder (`make finish`, then `make signoff
-HANDOFF_RUN=rc-7 FLOW_CORES=14`, on a clean clone of the commit "rc-6
-record: the repair step's setup round met setup at SS (+0.2 ps); the worst
-loaded path read"). Up to the ECO stage's clock step every figure it gave
-equals rc-6's. Its repair step ended with 4,696 hold cells (3.34% of cell
-area) and a whole route with no violation; on that route's extraction 44
-endpoints missed setup at SS by up to 54.5 ps under the flow constraints,
-and the trim step repaired them to +10.7 ps in its own estimate before
-routing the 478 nets that it changed. That route ended with 109 routing
-violations; the trim route session routed their 79 nets again and ended
-with none. The sign-off had not run when this was written
-([runs/rc-7.rst](runs/rc-7.rst)).
-Until a layout of the current
-RTL ends SIGNOFF PASS, the layout, sign-off results, figures and hand-off
-views below are release 1.0's, which does not have these changes.
+The fanout-three rate with chunks of one to eight beats is not mended (see
+the weaknesses under Targets and results).
+
+The first sign-off of a release 1.1 layout, `make signoff` on a clean
+checkout of cfa1373 (the stage inputs of run rc-7), ended SIGNOFF FAIL:
+setup at SS in the functional mode -64.2 ps on 56 endpoints, nine pins over
+the 320 ps slew limit at SS (worst 432.4 ps), one at TT, three more
+electrical items, and record figures that were release 1.0's
+([runs/rc-7.rst](runs/rc-7.rst)). Since then the order queue's one-hot
+count takes the subtraction out of that worst path, the ECO stage ends
+with a closure step that mends slew and setup on the extraction of the
+trim step's route, and the setup repair after global route is bounded.
+Run rc-8 lays these out from an empty build folder
+([runs/rc-8.rst](runs/rc-8.rst)); it was in global routing when this was
+written, and none of its routed or sign-off figures exists yet. Until a
+layout of the current RTL ends SIGNOFF PASS, the layout, sign-off results,
+figures and hand-off views below are release 1.0's, which does not have
+these changes, and the last signed-off layout is release 1.0's (6e954ad).
 
 **Release 1.0 is signed off.** Release 1.0 is the commit
 "trim-4: the trim step as committed, run whole on rc-3's repair-step
@@ -91,7 +92,7 @@ register through one gate level (two strictly registered versions failed
 the bench). The weaknesses that no check fails on are listed under Targets
 and results.
 
-The ECO stage that closed the design ends with a trim step
+The ECO stage that closed release 1.0 ends with a trim step
 (`flow/eco_trim.tcl` and `flow/eco_trim_route.tcl`) that works on the
 extraction of the repair step's whole route and routes only the nets that
 it changes, so that the clock tree's other wires and arrivals stay as
@@ -99,6 +100,12 @@ measured: copies of leaf buffers for leaves over 40 ps from the mean, far
 registers moved to a leaf of their tree, the launch clock of the one
 register that drives the failing outputs taken one buffer up, drivers of
 slow nets swapped, setup and hold repaired at 10 ps margins (runs/eco-trim.rst).
+The current flow adds a closure step after it (`flow/eco_close.tcl`, flow
+variant base-close, which sign-off reads). On the extraction of the trim
+step's route, it swaps the driver of every net with a pin over 290 ps for a
+stronger cell, or buffers a register's or port's net, and repairs setup by
+threshold swaps, upsizing and pin swaps alone, so that wires stay in place.
+It then routes the nets of the changed cells. No run has reached it yet.
 
 A whole `make signoff` from an empty build folder takes about 6 hours on 8
 threads (rc-5: synthesis to global route 70 minutes, detailed routing 34,
