@@ -181,7 +181,7 @@ summary slew "[dict size $over] nets over [format %.0f $slew_bar] ps, $swapped d
 # wire that the extraction cannot vouch for.
 set setup_margin 10
 set hold_margin  5
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 300 \
     -sequence "vt_swap,sizeup,swap" -skip_last_gasp -verbose
 summary setup [slack_summary]
 
