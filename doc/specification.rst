@@ -704,9 +704,10 @@ design globally after the tree and balances the leaves at those parasitics:
 a leaf that is late takes its clock one tree buffer higher where that gains,
 and each early leaf gets a string of buffers ahead of its leaf buffer up to
 the 90th percentile of all leaves' arrivals (flow/clock_balance.tcl). Slew,
-capacitance and setup are then repaired after global route, setup for at
-most 60 passes because the tx1 outputs stay short there until the ECO stage
-moves their launch clock; hold is repaired
+capacitance and setup are then repaired after global route, setup in 60
+passes and then one pass for each endpoint left of the worst 5%, because
+the tx1 outputs stay short there until the ECO stage moves their launch
+clock; hold is repaired
 once, in the ECO stage, after the leaves are tuned on the routed design (see
 below). Clock nets route on M6
 and M7, the widest signal layers, of which M7 is the least used, so that a

@@ -17,8 +17,9 @@ of the stages up to the ECO's trim step, and their content stamps matched.
 The repair after global route of that start ran 2 h 30 min over 120
 passes on 606 setup failures (flow constraints, SS). WNS went from -95.2
 ps to -42.8 ps by the 56th pass and then stayed on the output
-tx1_sequence[13], at 1.5 to 2.5 minutes a pass. It was stopped at 05:53
-UTC, and the stage was started again from the tree-stage database at 05:55
+tx1_sequence[13], at 1.5 to 2.5 minutes a pass, and the first start's log
+had shown the same 101 passes and no end. It was stopped at 05:53
+UTC, and the stage was started again from the tree-stage database at 05:55 UTC
 on the commit "Global route: the setup repair after global route stops
 after 60 passes, without last-gasp sizing" (795e5ba).
 
@@ -45,9 +46,21 @@ Figures so far:
        worst path reads +29.98 ps, with its launch clock 87 ps later than
        its capture clock
      - ``flow/report_stage.tcl`` run by hand on ``4_cts.odb``
-   * - Global route (first start)
+   * - Global route
      - 0 overflow, 1,337,438 um of wire (rc-7: 1,313,591)
      - ``5_1_grt.log``
+   * - Setup repair after global route
+     - 606 endpoints failing at the start (WNS -95.2 ps, endpoint TNS
+       -14,014 ps, flow constraints, SS), 30 of them repaired; 88 passes
+       (the 60 of the bound, then one pass for each endpoint left of the
+       30), 82 buffers, 13 cells upsized, 466 threshold swaps, 82
+       minutes; at its end WNS -17.9 ps, endpoint TNS -118.2 ps
+     - ``5_1_grt.log``
+   * - Global route, after its repair
+     - flow constraints: SS setup -18.0 ps, SS hold -122.5 ps, FF hold
+       -110.7 ps (hold is the ECO stage's), 30 setup and 3,502 hold
+       endpoints failing (rc-7: -3.3 ps and 13 setup endpoints)
+     - ``5_1_grt.log`` (``flow/route_report.tcl``)
 
 Stage times on 14 threads: synthesis 5 minutes, floorplan 4, global
-placement 19, the tree stage 68.
+placement 19, the tree stage 68, global route 108 (the bounded start).

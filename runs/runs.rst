@@ -608,13 +608,13 @@ column gives the router's remaining violations and the deck's markers.
      - 0 router (detailed route, clock, repair and trim route sessions)
    * - rc-8
      - release 1.1 with the one-hot order queue (5edfeb2), build folder empty at the start
-     - ``make signoff HANDOFF_RUN=rc-8 FLOW_CORES=14``: tree stage done; global route started again with its setup repair bounded (795e5ba); running
+     - ``make signoff HANDOFF_RUN=rc-8 FLOW_CORES=14``: tree stage done; global route started again with its setup repair bounded (795e5ba), done; running
      - 88,998 (tree stage)
      - 13,773.6 (tree stage, taps and macros apart)
-     - -101.9 (tree stage, sign-off functional constraints, placement parasitics)
-     - -2,204.0 (tree stage)
-     - -107.2 SS (tree stage, before hold repair)
-     - 0 (global route, first start)
+     - -101.9 (tree stage, sign-off functional constraints, placement parasitics); -18.0 (global route, flow constraints)
+     - -2,204.0 (tree stage); -116.7 (global route)
+     - -107.2 SS (tree stage, before hold repair); -122.5 SS, -110.7 FF (global route)
+     - 0 (global route)
      - not yet routed
 
 2 Records

@@ -45,8 +45,10 @@ count takes the subtraction out of that worst path, the ECO stage ends
 with a closure step that mends slew and setup on the extraction of the
 trim step's route, and the setup repair after global route is bounded.
 Run rc-8 lays these out from an empty build folder
-([runs/rc-8.rst](runs/rc-8.rst)); it was in global routing when this was
-written, and none of its routed or sign-off figures exists yet. Until a
+([runs/rc-8.rst](runs/rc-8.rst)). It had passed global route (SS setup
+-18.0 ps on 30 endpoints under the flow constraints, before the ECO stage)
+and was in detailed routing when this was written. None of its routed or
+sign-off figures exists yet. Until a
 layout of the current RTL ends SIGNOFF PASS, the layout, sign-off results,
 figures and hand-off views below are release 1.0's, which does not have
 these changes, and the last signed-off layout is release 1.0's (6e954ad).
@@ -239,7 +241,10 @@ yet:
   register, which the two output registers replaced.
 - The ECO's second setup round is meant to stop after 150 iterations, but in
   rc-3 its iteration count passed 150 and the round ended on its own after
-  16.7 minutes; `-max_iterations` does not bound it as written.
+  16.7 minutes; `-max_iterations` does not bound it as written. The same
+  holds for the setup repair after global route: `flow/route_repair.tcl`
+  gives 60 passes, but once they are spent each endpoint left of the 5%
+  still gets one pass, so rc-8's repair made 88.
 - The ECO's hold repair stalls on a few scan inputs (RSZ-0064) and spends
   buffers elsewhere meanwhile; the endpoint fix after it mends the
   endpoints, but the stall's cause has not been found.
