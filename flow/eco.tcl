@@ -44,31 +44,7 @@ proc hold_share {block} {
 # ------------------------------------------------------------------------------
 set block [eco_load $source]
 
-# The flow constraints time every mode in one session but leave out the
-# test modes' port budgets, which count from the shift clocks. Those are
-# read from the capture constraints and added to the flow's: while that file
-# is read, its clocks, mode and electrical settings are passed over and each
-# port delay is added with -add_delay. A session mode for each sign-off mode
-# would be exact, but OpenSTA stopped with ORD-2018 once two modes held
-# input delays with reference pins.
-set ::clock_tree_built 1
-read_sdc $root/constraints/wetherby_flow.sdc
-set passed_over {create_clock create_generated_clock set_case_analysis set_clock_uncertainty \
-    set_timing_derate set_driving_cell set_load}
-foreach command $passed_over {
-    rename $command ::eco_$command
-    proc ::$command {args} {}
-}
-foreach command {set_input_delay set_output_delay} {
-    rename $command ::eco_$command
-    proc ::$command {args} "::eco_$command -add_delay {*}\$args"
-}
-source $root/constraints/wetherby_capture.sdc
-foreach command [concat $passed_over set_input_delay set_output_delay] {
-    rename ::$command {}
-    rename ::eco_$command ::$command
-}
-set_dont_use $::env(DONT_USE_CELLS)
+eco_constraints $root
 set setup_failures [sta::endpoint_violation_count max]
 set hold_failures  [sta::endpoint_violation_count min]
 summary loaded "[llength [$block getInsts]] instances, $setup_failures setup and $hold_failures hold\

@@ -24,26 +24,7 @@ source $root/flow/eco_hold_procs.tcl
 file delete -force $results/close_changed
 set block [eco_load $source]
 
-# The flow constraints, with the capture constraints' port budgets added,
-# as in flow/eco_trim.tcl
-set ::clock_tree_built 1
-read_sdc $root/constraints/wetherby_flow.sdc
-set passed_over {create_clock create_generated_clock set_case_analysis set_clock_uncertainty \
-    set_timing_derate set_driving_cell set_load}
-foreach command $passed_over {
-    rename $command ::eco_$command
-    proc ::$command {args} {}
-}
-foreach command {set_input_delay set_output_delay} {
-    rename $command ::eco_$command
-    proc ::$command {args} "::eco_$command -add_delay {*}\$args"
-}
-source $root/constraints/wetherby_capture.sdc
-foreach command [concat $passed_over set_input_delay set_output_delay] {
-    rename ::$command {}
-    rename ::eco_$command ::$command
-}
-set_dont_use $::env(DONT_USE_CELLS)
+eco_constraints $root
 sta::worst_slack_cmd max
 sta::worst_slack_cmd min
 
@@ -67,49 +48,6 @@ set dbu [$block getDbUnitsPerMicron]
 # drivers change here, which are estimated until they are routed again.
 set slew_bar    290.0
 set slew_buffer BUFx4_ASAP7_75t_R
-
-proc pin_slew {iterm} {
-    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    return [get_property $pin slew_max]
-}
-
-proc dont_use {name} {
-    foreach pattern $::env(DONT_USE_CELLS) {
-        if {[string match $pattern $name]} {
-            return 1
-        }
-    }
-    return 0
-}
-
-# The next stronger cell of the same family and threshold, or ""
-proc stronger_master {name} {
-    if {![regexp {^(.+?)x(p?\d+)(f?)_ASAP7_75t_(R|L|SL)$} $name -> family drive fast vt]} {
-        return ""
-    }
-    if {[string match HB* $family]} {
-        return BUFx2_ASAP7_75t_$vt
-    }
-    set strength [expr {[string match p* $drive] ? "0.[string range $drive 1 end]" : $drive}]
-    set best ""
-    set best_strength 1e9
-    foreach lib [[ord::get_db] getLibs] {
-        foreach master [$lib getMasters] {
-            set candidate [$master getName]
-            if {![regexp {^(.+?)x(p?\d+)(f?)_ASAP7_75t_(R|L|SL)$} $candidate -> other other_drive other_fast other_vt]
-                    || $other ne $family || $other_vt ne $vt
-                    || [dont_use $candidate]} {
-                continue
-            }
-            set value [expr {[string match p* $other_drive] ? "0.[string range $other_drive 1 end]" : $other_drive}]
-            if {$value > $strength && $value < $best_strength} {
-                set best $candidate
-                set best_strength $value
-            }
-        }
-    }
-    return $best
-}
 
 # Every signal net with a pin over the bar, by its driving instance
 proc nets_over {block bar} {

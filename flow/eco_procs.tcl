@@ -1,10 +1,11 @@
 # ==============================================================================
 # eco_procs.tcl    Steps shared by the ECO stage's sessions on the routed design
 # ==============================================================================
-# Sourced by flow/eco_clock.tcl (clock leaves tuned on extracted parasitics)
-# and flow/eco.tcl (hold and setup repair). Both load a routed database with
-# its SPEF, change cells, legalize what changed, route the changed nets again
-# and write a filled database that the ORFS finish step extracts.
+# Sourced by every session of the ECO stage (flow/eco_clock.tcl, eco.tcl,
+# eco_trim.tcl, eco_close.tcl and eco_trim_route.tcl). Each loads a routed
+# database with its SPEF, changes cells, legalizes what changed, routes the
+# changed nets again and writes a filled database that the ORFS finish step
+# extracts.
 #
 # Expects ::started (clock seconds at the session's start) and ::eco_label,
 # the word that starts each summary line.
@@ -42,6 +43,34 @@ proc eco_load {source} {
     # of the flow's global route stage.
     uplevel #0 [list source $::env(WETHERBY_ROOT)/flow/route_layers.tcl]
     return [ord::get_db_block]
+}
+
+# The flow constraints time every mode in one session but leave out the
+# test modes' port budgets, which count from the shift clocks. Those are
+# read from the capture constraints and added to the flow's: while that file
+# is read, its clocks, mode and electrical settings are passed over and each
+# port delay is added with -add_delay. A session mode for each sign-off mode
+# would be exact, but OpenSTA stopped with ORD-2018 once two modes held
+# input delays with reference pins.
+proc eco_constraints {root} {
+    set ::clock_tree_built 1
+    uplevel #0 [list read_sdc $root/constraints/wetherby_flow.sdc]
+    set passed_over {create_clock create_generated_clock set_case_analysis set_clock_uncertainty \
+        set_timing_derate set_driving_cell set_load}
+    foreach command $passed_over {
+        rename ::$command ::eco_$command
+        proc ::$command {args} {}
+    }
+    foreach command {set_input_delay set_output_delay} {
+        rename ::$command ::eco_$command
+        proc ::$command {args} "::eco_$command -add_delay {*}\$args"
+    }
+    uplevel #0 [list source $root/constraints/wetherby_capture.sdc]
+    foreach command [concat $passed_over set_input_delay set_output_delay] {
+        rename ::$command {}
+        rename ::eco_$command ::$command
+    }
+    set_dont_use $::env(DONT_USE_CELLS)
 }
 
 # Master, place and nets of every instance, to find what a session changed
@@ -233,4 +262,50 @@ proc eco_write {results source} {
     write_db $results/6_1_fill.odb
     file copy -force $source/6_1_fill.sdc $results/6_1_fill.sdc
     summary written "$results/6_1_fill.odb"
+}
+
+# ------------------------------------------------------------------------------
+# Drivers
+# ------------------------------------------------------------------------------
+proc pin_slew {iterm} {
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    return [get_property $pin slew_max]
+}
+
+proc dont_use {name} {
+    foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# The next stronger cell of the same family and threshold, or ""
+proc stronger_master {name} {
+    if {![regexp {^(.+?)x(p?\d+)(f?)_ASAP7_75t_(R|L|SL)$} $name -> family drive fast vt]} {
+        return ""
+    }
+    if {[string match HB* $family]} {
+        return BUFx2_ASAP7_75t_$vt
+    }
+    set strength [expr {[string match p* $drive] ? "0.[string range $drive 1 end]" : $drive}]
+    set best ""
+    set best_strength 1e9
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            set candidate [$master getName]
+            if {![regexp {^(.+?)x(p?\d+)(f?)_ASAP7_75t_(R|L|SL)$} $candidate -> other other_drive other_fast other_vt]
+                    || $other ne $family || $other_vt ne $vt
+                    || [dont_use $candidate]} {
+                continue
+            }
+            set value [expr {[string match p* $other_drive] ? "0.[string range $other_drive 1 end]" : $other_drive}]
+            if {$value > $strength && $value < $best_strength} {
+                set best $candidate
+                set best_strength $value
+            }
+        }
+    }
+    return $best
 }

@@ -26,26 +26,7 @@ source $root/flow/clock_leaf_procs.tcl
 # ------------------------------------------------------------------------------
 set block [eco_load $source]
 
-# As in flow/eco.tcl: the flow constraints, with the capture constraints'
-# port budgets added and their clocks and settings passed over.
-set ::clock_tree_built 1
-read_sdc $root/constraints/wetherby_flow.sdc
-set passed_over {create_clock create_generated_clock set_case_analysis set_clock_uncertainty \
-    set_timing_derate set_driving_cell set_load}
-foreach command $passed_over {
-    rename $command ::eco_$command
-    proc ::$command {args} {}
-}
-foreach command {set_input_delay set_output_delay} {
-    rename $command ::eco_$command
-    proc ::$command {args} "::eco_$command -add_delay {*}\$args"
-}
-source $root/constraints/wetherby_capture.sdc
-foreach command [concat $passed_over set_input_delay set_output_delay] {
-    rename ::$command {}
-    rename ::eco_$command ::$command
-}
-set_dont_use $::env(DONT_USE_CELLS)
+eco_constraints $root
 sta::worst_slack_cmd max
 sta::worst_slack_cmd min
 summary loaded "[llength [$block getInsts]] instances, [sta::endpoint_violation_count max] setup and\
@@ -197,11 +178,6 @@ set far_slew    52.0
 set cluster_um  25.0
 set reparent_um 30.0
 set split_cell  BUFx4_ASAP7_75t_L
-
-proc pin_slew {iterm} {
-    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    return [get_property $pin slew_max]
-}
 
 # The first cell above a buffer that is not a buffer: a clock gate, a root
 # mux or, as a name, the net of a port
@@ -418,43 +394,6 @@ summary launch "[llength $launch_moved] registers of failing outputs clocked ear
 # buffer beside it.
 set slew_limit  300.0
 set slew_buffer BUFx4_ASAP7_75t_R
-
-proc dont_use {name} {
-    foreach pattern $::env(DONT_USE_CELLS) {
-        if {[string match $pattern $name]} {
-            return 1
-        }
-    }
-    return 0
-}
-
-proc stronger_master {name} {
-    if {![regexp {^(.+?)x(p?\d+)(f?)_ASAP7_75t_(R|L|SL)$} $name -> family drive fast vt]} {
-        return ""
-    }
-    if {[string match HB* $family]} {
-        return BUFx2_ASAP7_75t_$vt
-    }
-    set strength [expr {[string match p* $drive] ? "0.[string range $drive 1 end]" : $drive}]
-    set best ""
-    set best_strength 1e9
-    foreach lib [[ord::get_db] getLibs] {
-        foreach master [$lib getMasters] {
-            set candidate [$master getName]
-            if {![regexp {^(.+?)x(p?\d+)(f?)_ASAP7_75t_(R|L|SL)$} $candidate -> other other_drive other_fast other_vt]
-                    || $other ne $family || $other_vt ne $vt
-                    || [dont_use $candidate]} {
-                continue
-            }
-            set value [expr {[string match p* $other_drive] ? "0.[string range $other_drive 1 end]" : $other_drive}]
-            if {$value > $strength && $value < $best_strength} {
-                set best $candidate
-                set best_strength $value
-            }
-        }
-    }
-    return $best
-}
 
 set drivers [dict create]
 foreach net [$block getNets] {
