@@ -64,3 +64,12 @@ Figures so far:
 
 Stage times on 14 threads: synthesis 5 minutes, floorplan 4, global
 placement 19, the tree stage 68, global route 108 (the bounded start).
+
+Running when this record was written (08:43 UTC): detailed route, whose
+first three iterations left 36,577, 5,570 and 3,790 violations (rc-7:
+37,799, 6,005 and 4,797). Not yet run: the finish stage, the ECO stage's
+clock, repair, trim and closure steps, the stage reports after the ECO,
+the sign-off of either workload variant, the own checks and the hand-off
+views. The same command in a clone at the same path, with the same build
+folder, goes on from the last stage whose content stamp was written.
+
